@@ -1,0 +1,254 @@
+Clocking
+========
+
+The emitter has two clocks.
+``clk`` runs the whole core, from the ingest to the AXI writer, and the seven
+macros.
+``cfg_clk`` runs the configuration ring.
+The two are asynchronous to each other, and only the ring's enable and
+configuration, the core's status and the ring reset cross between them.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin edge
+     - Period in ``func``
+     - Period in ``shift``
+     - Contents
+   * - ``clk``
+     - west
+     - 1.176 ns (850 MHz)
+     - 10 ns
+     - core logic, seven macros, scan chains 0 to 14
+   * - ``cfg_clk``
+     - north
+     - 10 ns (100 MHz)
+     - 10 ns
+     - ring stages, configuration registers, status copy, scan chain 15
+
+Both clocks carry 35 ps of setup uncertainty and 8 ps of hold uncertainty in
+both modes.
+Setup is closed at SS (0.63 V, 100 C), and hold at SS and FF.
+
+Resets
+------
+
+``rst_n`` and ``cfg_rst_n`` are active low and asynchronous at the pins.
+Each pin passes a two-stage ``bvh_sync``, and the synchronized level is used as
+a synchronous reset.
+We use no asynchronous reset inside the block because the kit's scan flops have
+none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronizer
+     - Pin
+     - Clock
+     - Resets
+   * - core reset
+     - ``rst_n``
+     - ``clk``
+     - the core apart from the AXI writer
+   * - ring reset
+     - ``cfg_rst_n``
+     - ``cfg_clk``
+     - ring stages, configuration registers, status copy
+   * - ring reset in the core
+     - ``cfg_rst_n``
+     - ``clk``
+     - the AXI writer, together with the core reset
+
+The AXI writer is cleared only while the core reset and the ``clk`` copy of the
+ring reset are asserted together.
+A core reset alone leaves the writer running so that it can finish the bursts
+that it owes the fabric.
+
+Because the resets are synchronous, they act only on a running clock.
+Each pin must be held low for at least four rising edges of its clock while
+that clock runs.
+At power-up both pins must be low together for at least four ``cfg_clk``
+periods (40 ns), which also covers the writer's clear on ``clk``.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - ``rst_n``
+     - pin
+     - ``clk``
+     - reset synchronizer
+   * - ``cfg_rst_n``
+     - pin
+     - ``cfg_clk``
+     - reset synchronizer
+   * - ``cfg_rst_n``
+     - pin
+     - ``clk``
+     - synchronizer
+   * - ``enable`` (control bit 0)
+     - ``cfg_clk``
+     - ``clk``
+     - synchronizer
+   * - ``node_base``, ``first_index``
+     - ``cfg_clk``
+     - ``clk``
+     - qualified by the ``enable`` synchronizer
+   * - status request
+     - ``cfg_clk``
+     - ``clk``
+     - synchronizer
+   * - status acknowledge
+     - ``clk``
+     - ``cfg_clk``
+     - synchronizer
+   * - status snapshot (``treelets_done``, sticky errors, ``busy``,
+       ``nodes_written``)
+     - ``clk``
+     - ``cfg_clk``
+     - qualified by the acknowledge synchronizer
+
+Configuration
+~~~~~~~~~~~~~
+
+The core reads ``node_base`` and ``first_index`` only in the cycle in which it
+acts on a rising ``enable``.
+That cycle comes at least two ``clk`` edges after the first stage of the
+``enable`` synchronizer has taken the new value.
+The ring accepts a write to these registers only while ``enable`` is 0, so they
+hold still from the update that sets ``enable`` until it falls again.
+A base or index written in the same update as ``enable`` starts across at the
+same ``cfg_clk`` edge and has those two ``clk`` periods to arrive.
+
+This is a qualified crossing with a bounded delay, not a false path.
+We bound it at one ``clk`` period, which leaves the second period as margin
+before the sampling edge.
+
+Status
+~~~~~~
+
+The core's counters and flags reach the ring through a snapshot register in
+the core and a copy register in the ring, with a request and acknowledge pair
+between them.
+
+* When the synchronized request changes, the core loads its snapshot and sets
+  its acknowledge to the request's new level.
+* When the synchronized acknowledge equals its request, the ring loads its copy
+  and inverts the request.
+* ``ring_capture`` loads the status stages from the copy.
+
+The snapshot holds still from the acknowledge until the next request, which
+the ring sends only after it has loaded its copy.
+The acknowledge always returns to the level of the request, so a reset of
+either side alone restarts the exchange without a stall.
+
+Constraints
+~~~~~~~~~~~
+
+Every crossing path, and each reset pin up to its synchronizer, is bounded by
+``set_max_delay -ignore_clock_latency`` at 1.176 ns with
+``set_false_path -hold``.
+We set no clock group and no false path between ``clk`` and ``cfg_clk``, so a
+new path between the domains shows up as a timing failure instead of passing
+unseen.
+
+Clock gates
+-----------
+
+Clock gates are ASAP7 ICG cells behind ``bvh_clock_gate``.
+They gate:
+
+* the candidate slots of each context,
+* the quantizer's hand-off register,
+* the quantizer,
+* the assembler,
+* the ring.
+
+The test enable of each gate is tied to ``test_mode``, which opens the gate in
+``shift``.
+The gate's functional enable is ORed with the synchronized reset of its domain,
+to avoid a gated register keeping its power-up value through reset.
+
+OpenSTA passes no rising edge through an ICG whose test enable is held at 1 by
+case analysis, and the flow's reports of ``shift`` therefore leave the gated
+registers untimed.
+We take ``shift`` timing from sign-off, which times them.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk``
+     - ``cfg_clk``
+   * - ``func``
+     - 0
+     - 0
+     - 1.176 ns
+     - 10 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
+
+Both inputs are set by case analysis in each mode.
+
+There are 16 scan chains.
+Chains 0 to 14 hold the flops on ``clk`` and are balanced, their lengths
+differing by one flop at most.
+For the planned 16,700 core flops that is about 1,110 flops a chain, or
+11.1 us of shift at 10 ns.
+Chain 15 holds the flops on ``cfg_clk``, a few hundred.
+Because each chain stays in one domain, no lockup latch is needed between
+domains.
+
+No chain ends on the first stage of a synchronizer.
+That stage would then drive ``scan_out`` as well as the second stage, and the
+crossing would lose its synchronizer structure.
+
+Clock tree budget
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - ``clk``
+     - ``cfg_clk``
+   * - Insertion delay at SS, pin to register
+     - 300 ps at most
+     - 300 ps at most
+   * - Port registers, from the mean arrival of their clock
+     - within 30 ps
+     - within 30 ps
+   * - Clock pin slew at TT
+     - 60 ps at most
+     - 60 ps at most
+
+The ``clk`` tree reaches about 17,000 flops and the seven macros across a core
+of about 306 x 153 um.
+The macros' clock pins are balanced with the registers that feed them and take
+their data, rather than on a separate tree.
+
+Port budgets count from the mean clock arrival at the port registers.
+A port register away from the mean loses its offset from one side of its
+budget.
+The sign-off bar for ASAP7 is 5% of the period or 30 ps.
+At 1.176 ns the 30 ps figure is the tighter one, and we hold both clocks to it.
+A link input register clocked 30 ps after the mean needs 38 ps more than the flop's
+hold time on the path from its pin, because the minimum input delay is 0.

@@ -211,8 +211,9 @@ If more than one is high, shift wins over capture and capture over update.
 update can write the base and index and set ``enable`` together.
 All registers reset to 0.
 ``status`` and ``nodes_written`` are copies of the core's counters, carried
-across by a request and acknowledge pair; a capture returns values that are no
-more than six ``cfg_clk`` periods old.
+across by three request and acknowledge pairs started one ``cfg_clk`` period
+apart, so a capture returns values that are no more than four ``cfg_clk``
+periods old.
 
 Resets
 ------

@@ -1,0 +1,316 @@
+Verification
+============
+
+The top-level testbench ``bvh_tb`` stands in for the three parties around the
+emitter.
+It is the hierarchy builder on the binary-node link, the memory fabric on the
+AXI4 write port, and the software that configures the block and polls its status
+through the ring.
+It instantiates ``bvh_emitter`` once, as ``dut``, with the ports of the
+interface document, and it knows the design only through those ports and
+``bvh_pkg``.
+It was written from the specification and the interface document, not from the
+RTL.
+
+Each run feeds one generated case from ``tests/cases`` and checks the written
+memory image against the expected nodes of that case.
+Expected nodes come from the reference model, so the bench needs no arithmetic.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Module
+     - Contents
+   * - ``tb/bvh_tb.sv``
+     - ``bvh_tb``
+     - clocks and resets, case loading, link driver, node assembly and walks,
+       status checks, ring access, the runs
+   * - ``tb/bvh_tb_axi_slave.sv``
+     - ``bvh_tb_axi_slave``
+     - ready patterns, stalls, responses, AXI4 handshake and field checks,
+       burst collection
+   * - ``tb/bvh_tb_ring_monitor.sv``
+     - ``bvh_tb_ring_monitor``
+     - model of the six stages and four writable registers, ``ring_out``
+       checked at each ``cfg_clk`` edge
+
+``clk`` runs at ``+period_ns`` (1.176 ns unless given) and ``cfg_clk`` at 10 ns,
+starting 3.7 ns in so that the two clocks drift against each other.
+Drivers change inputs at falling edges and monitors sample at rising edges, so
+the same bench works on zero-delay netlists.
+Both resets are held low together at power-up, as the specification requires.
+They are released 2 ns apart, and the ring is then configured with six shifted
+words and an update.
+
+Node checks
+~~~~~~~~~~~
+
+The slave collects each burst and passes it to the node assembler, which
+checks:
+
+* ``awid``, ``awsize``, ``awburst``, ``awlock``, ``awcache``, ``awprot`` and
+  ``awqos`` against their fixed values, ``awlen`` of 0 or 1 and a line-aligned
+  ``awaddr``
+* valid held with a stable payload until ready on AW, W and B, ``wlast`` on the
+  last beat of each burst only, and no data beat before its address is offered
+* strobes set on the 80 bytes of the node and no others, starting at a multiple
+  of 16, and zero data in the lanes outside the strobes
+* two single-beat bursts, one line apart and back to back, when the second line
+  starts on a 4 KB boundary, and a two-beat burst otherwise
+* a node address of ``node_base + 80 x n`` modulo 2^48, for an index that
+  belongs to a treelet already fully taken, written once per enable session
+* stream order, so no node of a treelet is written before all nodes of the
+  treelets before it.
+
+Contents are compared by walking.
+The root of a treelet is at the first index plus the nodes written before it in
+the session, and the case gives its root line.
+All bytes except the child base must match.
+The j-th internal child is then followed at child base plus j on both sides.
+A walk must reach each node of the treelet once and stay inside its index
+range.
+A node with no internal child must have a child base of 0.
+The nodes of a malformed treelet whose result depends on context timing are
+walked for structure only.
+
+``axi_bready`` must be high except while both resets are low (and for four
+cycles after).
+After ``rst_n`` falls, a burst may start only up to the second ``clk`` edge,
+where the two-stage synchronizer puts the writer in reset.
+``axi_bid`` is driven with a wrong, changing ID to show that it is ignored.
+
+Status checks
+~~~~~~~~~~~~~
+
+The bench keeps an account of each treelet, with its first and last record
+taken, its rejection, and its nodes written and acknowledged.
+A capture may return values up to four ``cfg_clk`` periods old, so each field
+read through the ring must lie between what it was then and what it is at the
+capture.
+We add 8 ``clk`` cycles of margin to the older end.
+
+* ``treelets_done`` counts treelets in stream order. An accepted treelet is done
+  at the response of its last node. A rejected one is done after the treelet
+  before it and after its ``bn_last``, and we allow it 64 cycles.
+* ``nodes_written`` counts nodes whose last response has arrived.
+* ``error_treelet`` may be set once a rejecting record is taken, and must be set
+  64 cycles later.
+* ``error_tree`` may be set once a malformed treelet is fully taken, and must be
+  set once that treelet is done.
+  The bench finds malformed treelets itself, as those in which a pair reachable
+  from the root is named by two reachable records.
+* ``error_response`` follows the first response other than OKAY.
+* ``busy`` must be set while a treelet started long enough ago is unfinished,
+  and clear once everything taken is done.
+* Reserved bits 30:19 must read 0.
+
+Each time ``treelets_done`` rises, the newly finished treelets are walked at
+once, so a count that runs ahead of memory fails.
+Captures that straddle a core reset, a ring reset or the moment the core acts
+on a new enable are not judged, and the bench prints how many it skipped.
+The last capture of a run must equal the totals of the bench.
+
+Link checks
+~~~~~~~~~~~
+
+``bn_ready`` is checked in each cycle, and must be:
+
+* low from the third edge after ``rst_n`` falls to the second edge after it rises
+* low before the first enable, and at treelet boundaries from 10 cycles after a
+  disable
+* low after a re-enable until all earlier treelets are done
+* high inside a treelet, including after a disable and during a ring reset
+* high at a treelet boundary while the buffer that the next treelet takes is
+  free, that is once the last node of the treelet that last used it has reached
+  the AXI port.
+
+The link offers garbage on ``bn_data`` and ``bn_last`` while ``bn_valid`` is low.
+The builder shares ``rst_n``, so on a core reset it drops the torn treelet and
+offers the next one from its first record.
+
+Runs
+----
+
+Each run is one plusargs entry of the bench, named by ``+test``.
+``+seed`` changes the random ready patterns and the chosen base and first index.
+``+case`` picks another case folder and ``+cases`` another case root, for local
+work only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 46 14
+
+   * - Run
+     - Case
+     - What it covers
+     - Findings
+   * - ``workload``
+     - ``workload``
+     - Back-to-back treelets, ``bn_valid`` always high, write channel always
+       ready, no ring traffic after the configuration. Prints ``FIGURE
+       contexts`` and ``FIGURE node_cycles`` and fails above
+       max(8, 36 / ``CONTEXTS``). Gives the activity for power.
+     - R1, S3
+   * - ``full_nodes``
+     - ``full_nodes``
+     - Treelets of full nodes, each timed from its first node to its last
+       (``FIGURE full_node_cycles``) against the same limit. Records taken one
+       a cycle, with ``bn_ready`` high through treelets and across boundaries
+       while a buffer is free.
+     - R1, S3
+   * - ``small``
+     - ``small``
+     - Treelets of one, two and three primitives among normal ones, random
+       ready and link gaps, status polled.
+     - R2
+   * - ``bad_treelets``
+     - ``bad_treelets``
+     - Dropped ``bn_last``, 511th record without ``bn_last``, count mismatch,
+       pair out of range. Sticky ``error_treelet``, rejected treelets counted in
+       stream order, following treelets written from the right index.
+     - R6, S5
+   * - ``malformed``
+     - ``malformed``
+     - Pairs named twice, a pair naming the root, a leaf root with unread
+       records. ``error_tree``, completion of all treelets, and a timing-
+       dependent last treelet whose end is taken from the status.
+     - S5
+   * - ``extremes``
+     - ``extremes``
+     - Flat, tiny, huge, negative and tied boxes, areas at the flush and
+       saturation ends. The base is chosen so that addresses wrap past 2^48
+       half way through.
+     - R9, S6
+   * - ``boundary``
+     - ``boundary``
+     - The base puts the second line of node 5 on a 4 KB boundary, so its two
+       single-beat bursts are checked. The run fails if no node was split.
+     - R8
+   * - ``stalls``
+     - ``workload``
+     - 45 status reads (about 2,700 cycles) with ``axi_wready`` held low, 45
+       with responses held back, then 30 with both. Done counts,
+       ``busy`` and ``nodes_written`` judged at each read, and finished
+       treelets walked each time the count rises.
+     - R3, S4
+   * - ``slverr``
+     - ``small``
+     - One SLVERR and one DECERR response. ``error_response`` set and sticky,
+       all nodes still counted written, and a new enable afterwards reads all
+       counts and errors as 0.
+     - R3
+   * - ``core_reset``
+     - ``workload``
+     - ``rst_n`` alone in mid-treelet, with the first half of a split node
+       offered and held. It is accepted on the edge where the reset takes
+       effect, and its second half must not follow. Then again after the
+       first beat of a two-beat burst with ``axi_wready`` held low, and with
+       responses held until after the reset. The writer must finish the bursts
+       it has offered and take their responses, which must not count
+       afterwards. ``bn_ready`` low in reset, the first record offered when it
+       rises is taken, the core enables itself with no ring update, and indices
+       restart at the first index.
+     - R4, R5, S2
+   * - ``ring_reset``
+     - ``workload``
+     - ``cfg_rst_n`` alone in mid-treelet. The core finishes the treelet in
+       hand and those received, then holds ``bn_ready`` low. ``ring_out`` is 0
+       in reset, strobes then are ignored, shifts at the first two edges after
+       the reset are ignored and one at the third is taken, and the registers
+       read 0. Shift wins over update and capture, and capture over update. A
+       new enable with a new base then finishes the case.
+     - R5
+   * - ``reenable``
+     - ``workload``
+     - Disable and re-enable two ``cfg_clk`` edges apart, with a new base and
+       first index, while a treelet is still arriving and the write channel
+       runs at half rate. No old node at the new base, ``bn_ready`` low until
+       the old treelets are done. A base write while enabled is ignored.
+     - S1, R5
+
+All runs also check the writer at power-up (no AXI valid in reset), the
+power-up status and registers, the ring readback after each access, idle write
+channels once everything is done, and the final counts.
+
+The 12 runs take about 2 s together on the RTL.
+The longest is ``stalls`` at about 12,000 ``clk`` cycles.
+
+Results
+-------
+
+All 12 runs pass on the present RTL with four contexts, at seeds 1 to 9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+   * - ``node_cycles`` (``workload``)
+     - 9
+     - 6.862
+   * - ``full_node_cycles`` (``full_nodes``)
+     - 9
+     - 8.905
+
+The bench found two faults in the first RTL, and both are fixed:
+
+* The assembler formed node addresses from the live ring register, so after a
+  quick re-enable or a ring reset the nodes of old treelets went to the new
+  base or to base 0 (``reenable``, ``ring_reset``).
+* The status copy in the ring was refreshed by one request and acknowledge
+  pair and could be 50 to 60 ns old at a capture, against the 40 ns allowed
+  (``nodes_written`` low in each polling run).
+
+Readings of the specification
+-----------------------------
+
+Where the documents leave a choice, the bench takes the reading below.
+
+* Data of a burst follows its address, so a W beat before its AW is offered
+  fails. AW and W offered in the same cycle pass.
+* A treelet is rejected at its 511th record only when that record lacks
+  ``bn_last``, so a 511-record treelet ending in ``bn_last`` is legal.
+* After a ring reset, ``status`` and ``nodes_written`` again follow the counters
+  of the core, which a ring reset does not clear. Only the writable registers
+  must read 0.
+* The second half of a split node need not be written when a core reset comes
+  between the two bursts. Its first half then stands alone in the old session.
+* A rejected treelet counts done within 64 cycles of the later of its
+  ``bn_last`` and the completion of the treelet before it. The specification
+  gives no figure.
+* Node indices are not wrapped past 2^24 in any run. First indices lie between
+  0x100000 and 0xD00000.
+
+Not covered
+-----------
+
+* Scan: ``scan_en`` and ``test_mode`` stay 0, and the scan chains are tested by
+  the scan shift simulation.
+* Unknown values: Verilator is two-state, and the four-state reset simulation
+  covers control outputs after reset.
+* A gap in ``bn_valid`` inside a treelet is offered at random in most runs, but
+  no run holds the link idle for long in mid-treelet.
+
+Running
+-------
+
+``signoff run signoff/bvh.toml --only bench`` runs all plusargs entries.
+For a local build we use a copy of the ``fakeram7_256x256`` model of the kit
+with its write corrected, because that model ORs each write into the old word.
+A behavioural model of the clock-gating cell of the kit is needed too:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --top-module bvh_tb -Irtl \
+       rtl/bvh_pkg.sv rtl/*.sv models/*.v fakeram7_256x256.v icg.sv tb/*.sv
+   obj_dir/Vbvh_tb +test=stalls +seed=2 +period_ns=1.176
+
+A run passes when its last line is ``BENCH PASS``.
+A failure prints ``BENCH FAIL`` with the ``clk`` cycle and what was expected.
+The bench stops after 20 failures, and its watchdog ends a run at 60,000 ``clk``
+cycles (``+cycle_limit`` changes it).

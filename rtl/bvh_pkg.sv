@@ -2,7 +2,7 @@
 package bvh_pkg;
 
   // SIZING
-  parameter int CONTEXTS = 4;           // collapse contexts, 3 to 5
+  parameter int CONTEXTS = 3;           // collapse contexts, 3 to 5
   parameter int SLOTS = 8;              // children of a wide node
   parameter int TREELET_RECORDS = 511;  // most records of one treelet
   parameter int PAIRS = 256;            // pair words of one bank

@@ -1,0 +1,30 @@
+Runs
+====
+
+Each row is one run of the flow that decided something; its record is the
+file named in the first column.
+WNS and TNS are setup figures at SS with the sign-off SDC (5% derates, 35 ps
+uncertainty); hold is the worst hold slack at FF before the clock tree unless
+the stage says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 001-contexts
+     - 8c3ecc8
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 13,335 at 3 contexts

@@ -1,0 +1,139 @@
+source $::env(FLOW_DIR)/libraries.tcl
+
+set out_dir $::env(STAGE_DIR)
+read_db $::env(DATABASE)
+source $platform_dir/setRC.tcl
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}]
+
+# CONSTRAINTS
+# Repair runs with scan_en and test_mode free, so their nets are buffered and
+# the shift paths are repaired with the rest. The reports hold them at 0.
+set ::SIGNOFF_MODE func
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# ROUTING LAYERS
+# Signals and clocks stay on M2 to M7, M8 and M9 carry only the supply.
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# REPAIR AT SS
+# Every port gets its own buffer, which also gives scan_en a driver that
+# repair_design can grow into a tree.
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup -repair_tns 100 -max_utilization 70
+
+# DETAILED PLACEMENT
+# Buffers from repair come without supply connections until global_connect.
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $out_dir/check_placement.rpt
+global_connect
+
+set block [ord::get_db_block]
+set floating {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $floating]} {
+    error "[llength $floating] supply pins without a net, such as [lrange $floating 0 4]"
+}
+write_db $out_dir/place.odb
+write_def $out_dir/place.def
+
+# TIMING REPORTS
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+
+# check_setup counts the first stages of the reset synchronizers as
+# unconstrained, as their only bound is the set_max_delay from the pin.
+check_setup -unconstrained_endpoints -verbose > $out_dir/check_setup.rpt
+set unconstrained {}
+set check [open $out_dir/check_setup.rpt]
+foreach line [split [read $check] "\n"] {
+    set name [string trim $line]
+    if {![string match */* $name] || [llength [get_pins -quiet $name]] != 1} {
+        continue
+    }
+    set sources [lmap source [get_fanin -to [get_pins $name] -flat -startpoints_only] {get_full_name $source}]
+    if {"rst_n" ni $sources && "cfg_rst_n" ni $sources} {
+        lappend unconstrained $name
+    }
+}
+close $check
+if {[llength $unconstrained]} {
+    error "[llength $unconstrained] unconstrained endpoints, such as [lrange $unconstrained 0 4]"
+}
+
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+    > $out_dir/timing_setup.rpt
+report_checks -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0 -format end \
+    > $out_dir/timing_endpoints.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $out_dir/timing_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
+set summary [open $out_dir/place_summary.txt w]
+puts $summary [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $summary [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $summary [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# CELLS AND VT MIX
+set counts {R 0 L 0 SL 0}
+set cells 0
+set flops 0
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    incr cells
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+    if {[string match SDFH* [$master getName]]} {
+        incr flops
+    }
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+        dict incr counts $vt
+    }
+}
+puts $summary "cells $cells"
+puts $summary "scan_flops $flops"
+puts $summary [format "cell_area_um2 %.1f" $area]
+foreach {vt count} $counts {
+    puts $summary [format "vt_%s_pct %.1f" $vt [expr {100.0 * $count / $cells}]]
+}
+close $summary
+report_design_area
+exec klayout -b -rd def_path=$out_dir/place.def -rd png_path=$out_dir/place.png \
+    -r $::env(FLOW_DIR)/layout_image.py >& $out_dir/layout_image.log
+
+# POWER AND DROP ESTIMATE
+# Default activity, with the macro powers of the specification. M8 and M9
+# have no resistance in the platform, so they take the extraction rules'.
+report_power > $out_dir/power.rpt
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        fakeram7_256x256 { set_pdnsim_inst_power -inst [$inst getName] -power 6e-3 }
+        fakeram7_64x256 { set_pdnsim_inst_power -inst [$inst getName] -power 3e-3 }
+    }
+}
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+analyze_power_grid -net VDD -voltage_file $out_dir/voltage_vdd.csv
+analyze_power_grid -net VSS -voltage_file $out_dir/voltage_vss.csv
+
+# CONGESTION
+# Global routing here only measures demand, the routed guides are not kept.
+# Five rounds of rip-up show where it overflows at a fraction of the time.
+global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $out_dir/congestion.rpt -verbose

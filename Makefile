@@ -86,8 +86,14 @@ $(PDN_DIR)/pdn.odb: $(PDN_DIR)/inputs.sha256
 	    || { tail -20 $(PDN_DIR)/pdn.log; exit 1; }
 
 # PLACEMENT, WITH THE SCAN CHAINS
+PLACE_CI ?= 0
+export PLACE_CI
+
 $(PLACE_DIR)/inputs.sha256: $(PDN_DIR)/pdn.odb FORCE
-	$(call stamp,flow/place.tcl flow/libraries.tcl flow/scan_stitch.tcl flow/layout_image.py $(SDC) $<)
+	@mkdir -p $(PLACE_DIR)
+	@echo "PLACE_CI=$(PLACE_CI)" > $(PLACE_DIR)/mode.new
+	@if cmp -s $(PLACE_DIR)/mode.new $(PLACE_DIR)/mode.txt; then rm $(PLACE_DIR)/mode.new; else mv $(PLACE_DIR)/mode.new $(PLACE_DIR)/mode.txt; fi
+	$(call stamp,$(PLACE_DIR)/mode.txt flow/place.tcl flow/libraries.tcl flow/scan_stitch.tcl flow/layout_image.py $(SDC) $<)
 
 $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha256
 	STAGE_DIR=$(PLACE_DIR) DATABASE=$(PDN_DIR)/pdn.odb SDC=$(SDC) \
@@ -112,6 +118,23 @@ check-floorplan-fault: $(PLACE_DIR)/place.odb
 	grep "FAIL u_nb_t0_even is N, not FN" $(PLACE_DIR)/place_flipped.txt
 
 # CONTINUOUS INTEGRATION
-ci: check-floorplan check-floorplan-fault
-	signoff run signoff/bvh.toml --only lock,design,bench
-	signoff run signoff/bvh.toml --early $(PLACE_DIR)/place.odb
+# CI places without timing (PLACE_CI=1) and runs every check on that database.
+SIGNOFF_JOBS ?= 12
+CI_OUT := $(BUILD)/signoff
+
+.PHONY: model xcheck ci-function ci-flow
+model:
+	$(PYTHON) model/test_model.py
+
+xcheck:
+	scripts/xcheck_reset.sh
+
+ci-function:
+	signoff run signoff/bvh.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
+
+ci-flow:
+	$(MAKE) PLACE_CI=1 place
+	$(MAKE) check-floorplan check-floorplan-fault
+	signoff run signoff/bvh.toml --early $(PLACE_DIR)/place.odb -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early
+
+ci: model xcheck ci-function ci-flow

@@ -28,3 +28,12 @@ the stage says otherwise.
      -
      -
      - 13,335 at 3 contexts
+   * - 002-first-placement
+     - 29bbf53
+     - detailed placement
+     - +0.001
+     - 0
+     - not run
+     - not run
+     - not run
+     - 15,518 cells, 15,840 macros

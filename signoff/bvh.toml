@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/synth/bvh_emitter.v"
+synth = "build/synth/synth.v"
 odb = "build/final/bvh_emitter.odb"
 gds = "build/final/bvh_emitter.gds"
 

@@ -122,19 +122,31 @@ check-floorplan-fault: $(PLACE_DIR)/place.odb
 SIGNOFF_JOBS ?= 12
 CI_OUT := $(BUILD)/signoff
 
-.PHONY: model xcheck ci-function ci-flow
+.PHONY: model xcheck xcheck-fault ci-function ci-flow
 model:
 	$(PYTHON) model/test_model.py
 
 xcheck:
 	scripts/xcheck_reset.sh
 
+# The reset check must fail on a copy of the RTL whose ingest leaves
+# `receiving` without a reset, so that bn_ready is unknown after reset.
+xcheck-fault:
+	rm -rf $(BUILD)/xcheck_fault && mkdir -p $(BUILD)/xcheck_fault
+	cp rtl/*.sv $(BUILD)/xcheck_fault/
+	sed -i '0,/      receiving <= 1.b0;/{/      receiving <= 1.b0;/d}' $(BUILD)/xcheck_fault/bvh_ingest.sv
+	! cmp -s rtl/bvh_ingest.sv $(BUILD)/xcheck_fault/bvh_ingest.sv
+	if scripts/xcheck_reset.sh $(BUILD)/xcheck_fault > $(BUILD)/xcheck_fault/result.txt 2>&1; then \
+	    echo "the reset check passed an unreset register" >&2; exit 1; \
+	fi
+	grep "XCHECK FAIL" $(BUILD)/xcheck_fault/result.txt
+
 ci-function:
 	signoff run signoff/bvh.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
 
 ci-flow:
 	$(MAKE) PLACE_CI=1 place
-	$(MAKE) check-floorplan check-floorplan-fault
+	$(MAKE) PLACE_CI=1 check-floorplan check-floorplan-fault
 	signoff run signoff/bvh.toml --early $(PLACE_DIR)/place.odb -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early
 
-ci: model xcheck ci-function ci-flow
+ci: model xcheck xcheck-fault ci-function ci-flow

@@ -112,7 +112,7 @@ set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[15]}]
 # rst_n and cfg_rst_n are asynchronous and feed only the first stages of
 # their synchronizers. One core period keeps the wire to them short.
 set_max_delay -ignore_clock_latency 1176 -from [get_ports {rst_n cfg_rst_n}]
-# Hold is meaningless on an asynchronous pin, the bound above stays.
+# An asynchronous pin has no hold check to meet, and the bound above stays.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # CROSSINGS BETWEEN CLK AND CFG_CLK

@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The emitter is one flat block of about 105,000 placed cells and seven SRAM
+The emitter is one flat block of about 96,000 placed cells and seven SRAM
 macros in a 2:1 outline.
 Records enter on the west edge and nodes leave on the east edge, so the
 floorplan follows the data from west to east.
@@ -24,15 +24,15 @@ because the floorplan check holds utilization at the floorplan to 54 +- 1%.
    * - Item
      - Value
    * - Cells after synthesis
-     - 102,913, of which 27,123 flops, 321 clock gates and 13,382 buffers
+     - 93,342, of which 24,962 flops, 312 clock gates and 9,702 buffers
    * - Cell area after the scan swap (LEF footprints)
-     - 17,102 um2
+     - 15,485 um2
    * - Macros, 4 x 33.25 x 84.0 and 3 x 33.25 x 46.8 um
      - 15,840 um2
    * - Core at 54%
-     - 61,005 um2 wanted, 350.46 x 174.15 um taken (645 rows)
+     - 58,010 um2 wanted, 341.82 x 169.83 um taken (629 rows)
    * - Die
-     - 352.62 x 176.31 um
+     - 343.98 x 171.99 um
    * - Utilization at the floorplan, taps included
      - 54.3%
 
@@ -43,8 +43,9 @@ The die height solves (2h - 2m)(h - 2m) = core area and is rounded to whole
 rows, which moves utilization by less than 0.1%.
 
 The plan expected about 9,400 um2 of cells and an outline of 306 x 153 um.
-Synthesis gives 1.8 times that area, mostly because the RTL holds 27,123
-flops against the 17,000 planned, so the outline grew to 353 x 176 um.
+Synthesis gives 1.65 times that area, mostly because the RTL holds 24,962
+flops with three contexts against the 17,000 planned with four, so the
+outline grew to 344 x 172 um.
 
 Keep-out
 --------
@@ -52,9 +53,9 @@ Keep-out
 The keep-out is a 24 x 24 um square centred at 40% of the core width and 60%
 of its height.
 
-* Centre: x = 1.08 + 0.4 x 350.46 = 141.264 um, y = 1.08 + 0.6 x 174.15 =
-  105.570 um.
-* Square: x 129.264 to 153.264 um, y 93.570 to 117.570 um.
+* Centre: x = 1.08 + 0.4 x 341.82 = 137.808 um, y = 1.08 + 0.6 x 169.83 =
+  102.978 um.
+* Square: x 125.808 to 149.808 um, y 90.978 to 114.978 um.
 
 The rows under it are cut at whole sites, a placement blockage covers it, and
 every routing layer from M1 to Pad carries an obstruction over it.
@@ -85,37 +86,37 @@ back to back with ``u_fifo_1`` and faces the strip.
    * - ``u_nb_t0_even``
      - fakeram7_256x256
      - MY
-     - 32.764 to 66.014
-     - 91.200 to 175.200
+     - 29.308 to 62.558
+     - 86.880 to 170.880
    * - ``u_nb_t0_odd``
      - fakeram7_256x256
      - R0
-     - 91.014 to 124.264
-     - 91.200 to 175.200
+     - 87.558 to 120.808
+     - 86.880 to 170.880
    * - ``u_nb_t1_even``
      - fakeram7_256x256
      - MY
-     - 158.264 to 191.514
-     - 91.200 to 175.200
+     - 154.808 to 188.058
+     - 86.880 to 170.880
    * - ``u_nb_t1_odd``
      - fakeram7_256x256
      - R0
-     - 216.514 to 249.764
-     - 91.200 to 175.200
+     - 213.058 to 246.308
+     - 86.880 to 170.880
    * - ``u_fifo_0``
      - fakeram7_64x256
      - MY
-     - 211.790 to 245.040
+     - 203.150 to 236.400
      - 1.104 to 47.904
    * - ``u_fifo_1``
      - fakeram7_64x256
      - R0
-     - 265.040 to 298.290
+     - 256.400 to 289.650
      - 1.104 to 47.904
    * - ``u_fifo_2``
      - fakeram7_64x256
      - MY
-     - 298.290 to 331.540
+     - 289.650 to 322.900
      - 1.104 to 47.904
 
 ``place_macro`` puts each macro on the M4 track grid (y a multiple of 48 nm),
@@ -126,14 +127,14 @@ SRAM power grid.
 
 The areas left between the macros are:
 
-* west of the treelet 0 pair, 32 x 84 um, for the ingest beside the link pins;
-* the gap between the pairs, 34 um wide, with 58 um above the keep-out for
+* west of the treelet 0 pair, 28 x 84 um, for the ingest beside the link pins;
+* the gap between the pairs, 34 um wide, with 56 um above the keep-out for
   the ring under its pins;
-* the north-east corner, 102 x 84 um, for the hand-off register, the quantizer
+* the north-east corner, 97 x 84 um, for the hand-off register, the quantizer
   and the assembler;
-* the band under the node buffer, 90 um tall, for the contexts, with the read
+* the band under the node buffer, 86 um tall, for the contexts, with the read
   registers at the foot of each channel;
-* the band between the FIFO macros and the node buffer in the east, 43 um
+* the band between the FIFO macros and the node buffer in the east, 39 um
   tall.
 
 Pins
@@ -172,10 +173,10 @@ Each edge keeps 2 um clear at its ends.
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 34
      - M5
-     - 6.048 um, west of the FIFO macros
+     - 5.808 um, west of the FIFO macros
 
 The AXI edge is the tight one.
-Its 170.15 um give 0.256 um a pin, which rounds down to five M4 tracks
+Its 165.83 um give 0.249 um a pin, which rounds down to five M4 tracks
 (0.240 um), so the 666 pins take 159.8 um on M4 alone.
 A second layer would be needed only below 128 um of edge (666 x 0.192 um).
 
@@ -226,16 +227,26 @@ Power grid
 IR budget
 ---------
 
-The limit is 3% of the supply on each rail, 21 mV at 0.7 V, and it is shared
-with the top level, whose drop adds to the block's.
+The limit is 3% of the supply on each rail, 21 mV at 0.7 V, and the top
+level's drop adds to the block's.
 The macros draw 6 mW for each 256x256 and 3 mW for each 64x256, 33 mW in all.
 
-The block is fed over its M8 and M9 straps, which cover it at a 21.6 um pitch,
-so the current of a cell travels at most about 11 um sideways on M8 or M9
-before it drops through the via stacks.
-On the rails the drop is small: a cell row at the power density of the first
-placement draws about 1 uA per um of rail, and between straps 5.4 um apart
-the rails (70 and 46 ohm/um in parallel) drop about 0.1 mV.
-The SRAMs are the concentrated loads.
-A 256x256 macro draws about 9.5 mA at 0.63 V, which its six pairs of M5
-straps spread over 54 supply bars.
+* The block is fed over its M8 and M9 straps, which cover it at a 21.6 um
+  pitch, so current runs at most about 11 um sideways on the top layers before
+  it drops through the via stacks.
+* A 256x256 macro draws about 9.5 mA at 0.63 V. Its own grid crosses the 110
+  VDD bars of the macro with six M5 straps, and each strap meets the M6 straps
+  above the macro every 5.4 um.
+* A row draws its current from the M5 straps on both sides, so no cell is more
+  than 2.7 um of rail from a via stack.
+
+We estimate the drop after placement with OpenROAD's analyzer, at SS (0.63 V),
+with the macro powers above and the default switching activity of the
+analyzer (ESTIMATE).
+Sign-off takes the activity of the workload run at TT, so its figure will
+differ, but the estimate shows the margin of the grid.
+
+First placement
+---------------
+
+(PLACEMENT)

@@ -48,6 +48,8 @@ foreach inst [$block getInsts] {
 # and back in the next, so neighbours in a chain are neighbours on the die.
 # A synchronizer's second stage follows its first stage at once, so no chain
 # ends on a first stage and the first stage feeds only its own second stage.
+# First stages are the scalar stage_first flops of bvh_sync, and pipeline
+# registers that happen to share the name are buses.
 set band [expr {10 * $dbu}]
 proc serpentine {flops band} {
     set keyed {}
@@ -100,7 +102,7 @@ proc pair_synchronizers {flops} {
     set partners {}
     set second {}
     foreach inst $flops {
-        if {[string match *stage_first* [$inst getName]]} {
+        if {[regexp {\.stage_first$} [$inst getName]]} {
             set partner [second_stage $inst]
             dict set partners [$inst getName] $partner
             dict set second [$partner getName] 1
@@ -131,7 +133,7 @@ set core_count [llength $core_flops]
 set start 0
 for {set chain 0} {$chain < 15} {incr chain} {
     set end [expr {($chain + 1) * $core_count / 15}]
-    if {$end < $core_count && [string match *stage_first* [[lindex $core_flops [expr {$end - 1}]] getName]]} {
+    if {$end < $core_count && [regexp {\.stage_first$} [[lindex $core_flops [expr {$end - 1}]] getName]]} {
         incr end
     }
     lappend chains [lrange $core_flops $start [expr {$end - 1}]]

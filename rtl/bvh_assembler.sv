@@ -52,6 +52,7 @@ module bvh_assembler
   logic [47:0] beat_bounds;
   logic [95:0] beat_origin;
   logic [23:0] beat_scale;
+  logic [7:0]  beat_position;
   logic [15:0] beat_offset;             // 80 times the task position, bytes from the root node
 
   logic        advance;
@@ -106,15 +107,21 @@ module bvh_assembler
     beat_bounds <= child_bounds;
     beat_origin <= child_origin;
     beat_scale <= child_scale;
+    beat_position <= position;
     beat_offset <= {2'b0, position, 6'b0} + {4'b0, position, 4'b0};
   end
 
   // CLAIM AND PUSH
+  // Sums here take registered inputs only. Whether the child moves this
+  // cycle depends on the FIFO, so it only enables the registers and stays off
+  // the carry chains.
+  logic will_push;
   logic pushed;
   logic leaf;
 
-  assign pushed = advance && beat_internal && beat_free;
-  assign leaf = !beat_marker && !(beat_internal && beat_free);
+  assign will_push = beat_internal && beat_free;
+  assign pushed = advance && will_push;
+  assign leaf = !beat_marker && !will_push;
   assign push_valid = pushed;
   assign push_pair = beat_pair;
   assign push_refused = advance && beat_internal && !beat_free;
@@ -122,51 +129,95 @@ module bvh_assembler
   // ALLOCATION
   // The root takes the next index when its first child arrives, and each push
   // takes the one after. A task's node therefore lies 80 bytes times its pop
-  // position past the root, since tasks pop in push order.
-  // Sums are formed from registers alone and the push, which depends on the
-  // FIFO being full, only picks among them.
+  // position past the root, since tasks pop in push order. Addresses are kept
+  // beside the indices and step back by the span of all indices whenever an
+  // index wraps.
+  localparam byte_address_t INDEX_SPAN = 48'h5000_0000;   // 80 times 2^24
+  localparam byte_address_t ONE_WRAPPED = 48'd80 - INDEX_SPAN;
+  localparam byte_address_t TWO_WRAPPED = 48'd160 - INDEX_SPAN;
+
   node_index_t   next_index;
-  node_index_t   index_plus_one;
-  node_index_t   index_plus_two;
   node_index_t   push_index;
+  node_index_t   root_index;
+  logic          step_one;              // this child allocates one node
+  logic          step_two;
+  logic          index_wraps;
+  logic          position_wraps;
+  byte_address_t last_address;          // byte address of node next_index before the last step
+  byte_address_t step_held;
   byte_address_t next_address;          // byte address of node next_index
   byte_address_t root_address;
+  byte_address_t address_step;
   logic [8:0]    outstanding;           // allocated and not yet assembled nodes of the treelet
-  logic [8:0]    outstanding_kept;      // after this child if it pushes nothing
-  logic [8:0]    outstanding_pushed;
+  logic [8:0]    outstanding_next;
   logic          treelet_done;
   logic          had_internal;
 
-  assign index_plus_one = next_index + 24'd1;
-  assign index_plus_two = next_index + 24'd2;
-  assign push_index = beat_root ? index_plus_one : next_index;
-  assign outstanding_kept = outstanding + 9'(beat_root) - 9'(beat_last);
-  assign outstanding_pushed = outstanding + 9'(beat_root) + 9'd1 - 9'(beat_last);
-  assign treelet_done = pushed ? outstanding_pushed == '0 : outstanding_kept == '0;
+  assign push_index = next_index + node_index_t'(beat_root);
+  assign step_two = beat_root && will_push;
+  assign step_one = beat_root != will_push;
+  assign index_wraps = &next_index[23:1] && (step_two || (step_one && next_index[0]));
+  assign address_step = step_two ? (index_wraps ? TWO_WRAPPED : 48'd160) : (step_one ? (index_wraps ? ONE_WRAPPED : 48'd80) : '0);
+  assign position_wraps = &root_index[23:8] && ({1'b0, root_index[7:0]} + {1'b0, beat_position}) > 9'd255;
+  assign outstanding_next = outstanding + 9'(beat_root) + 9'(will_push) - 9'(beat_last);
+  assign treelet_done = outstanding_next == '0;
+
+  // The address adds each step a cycle late, so its carry chain starts from
+  // registers and the child's flags only pick its result.
+  assign next_address = last_address + step_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step_held <= '0;
+    end else if (advance && !beat_marker) begin
+      step_held <= address_step;
+    end else begin
+      step_held <= '0;
+    end
+  end
+
+  // The base and first index come from the ring's clock domain and hold
+  // still while the core is enabled. They are taken as they are, and the
+  // first address is formed a cycle later, so no logic sits on the crossing.
+  logic [47:6] base_held;
+  logic        address_load;
+
+  always_ff @(posedge clk) begin
+    if (config_load) begin
+      base_held <= node_base;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      address_load <= 1'b0;
+    end else begin
+      address_load <= config_load;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       next_index <= '0;
-      next_address <= '0;
+      last_address <= '0;
       outstanding <= '0;
     end else if (config_load) begin
       next_index <= first_index;
-      next_address <= {node_base, 6'b0} + {18'b0, first_index, 6'b0} + {20'b0, first_index, 4'b0};
       outstanding <= '0;
-    end else if (advance && !beat_marker) begin
-      if (beat_root && pushed) begin
-        next_index <= index_plus_two;
-        next_address <= next_address + 48'd160;
-      end else if (beat_root || pushed) begin
-        next_index <= index_plus_one;
-        next_address <= next_address + 48'd80;
+    end else if (address_load) begin
+      last_address <= {base_held, 6'b0} + {18'b0, next_index, 6'b0} + {20'b0, next_index, 4'b0};
+    end else begin
+      last_address <= next_address;
+      if (advance && !beat_marker) begin
+        next_index <= push_index + node_index_t'(will_push);
+        outstanding <= outstanding_next;
       end
-      outstanding <= pushed ? outstanding_pushed : outstanding_kept;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance && beat_root) begin
+      root_index <= next_index;
       root_address <= next_address;
     end
   end
@@ -212,6 +263,8 @@ module bvh_assembler
       node_address <= '0;
     end else if (beat_root) begin
       node_address <= next_address;
+    end else if (position_wraps) begin
+      node_address <= root_address + 48'(beat_offset) - INDEX_SPAN;
     end else begin
       node_address <= root_address + 48'(beat_offset);
     end
@@ -222,8 +275,8 @@ module bvh_assembler
     if (leaf && (beat_first || !has_leaf || beat_primitive < primitive_base)) begin
       primitive_base <= beat_primitive;
     end
-    has_push <= pushed || (!beat_first && has_push);
-    if (pushed && (beat_first || !has_push)) begin
+    has_push <= will_push || (!beat_first && has_push);
+    if (will_push && (beat_first || !has_push)) begin
       child_base <= push_index;
     end
   end
@@ -253,7 +306,7 @@ module bvh_assembler
     always_ff @(posedge slot_clk) begin
       bounds <= beat_bounds;
       is_leaf <= leaf;
-      is_internal <= pushed;
+      is_internal <= will_push;
       count <= beat_count;
       low <= beat_primitive[7:0];
     end
@@ -313,8 +366,9 @@ module bvh_assembler
     if (!rst) begin
       assert (!(beat_valid && beat_marker && !(beat_first && beat_last)))
         else $error("marker beat not alone");
-      assert (!(advance && !beat_marker && beat_last && outstanding_kept[8]))
+      assert (!(advance && !beat_marker && beat_last && outstanding_next[8]))
         else $error("more nodes assembled than allocated");
+
     end
   end
 

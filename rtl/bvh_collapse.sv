@@ -1,4 +1,4 @@
-// Collapse engine: contexts, task queue, claim map, read-port and hand-off arbiters.
+// Collapse engine with its contexts, task queue, claim map and arbiters.
 module bvh_collapse
   import bvh_pkg::*;
 (
@@ -106,12 +106,8 @@ module bvh_collapse
   logic [1:0] busy_on;
   logic       previous_live;
 
-  always_comb begin
-    busy_on = '0;
-    for (int c = 0; c < N; c++) begin
-      busy_on[context_buffer[c]] = busy_on[context_buffer[c]] | !idle[c];
-    end
-  end
+  assign busy_on[0] = |(~idle & ~context_buffer);
+  assign busy_on[1] = |(~idle & context_buffer);
 
   assign previous_live = busy_on[!current_buffer];
 
@@ -274,11 +270,12 @@ module bvh_collapse
 
   // CLAIM MAP
   // An expansion read is checked and claims its pair in the cycle after its
-  // grant, one lookup for all contexts. The read itself is not held back, and
-  // a refusal reaches the context with the read data, which then drops it.
-  // A push and an expansion of one pair in one cycle: the push wins, since
-  // the pushed task reads the pair. The assembler looks a child up as it
-  // enters its beat register and keeps the answer current while it waits.
+  // grant, with one lookup for all contexts. The read itself is not held
+  // back, and a refusal reaches the context with the read data, which it then
+  // drops. When a push and an expansion meet on one pair the push wins,
+  // because the pushed task reads the pair itself. The assembler looks a child
+  // up as it enters its beat register and keeps the answer current while the
+  // child waits.
   logic [PAIRS-1:0] claimed;
   logic [PAIRS-1:0] claim_set;
   logic             expansion_read;
@@ -358,7 +355,8 @@ module bvh_collapse
   assign read_buffer = current_buffer;
 
   // PARENT BOX
-  // Union of the pair read first; a leaf root is its own parent.
+  // The parent is the union of the pair read first. A leaf root is its own
+  // parent.
   logic [1:0] leaf_root_stage;
 
   always_ff @(posedge clk) begin
@@ -404,7 +402,7 @@ module bvh_collapse
   logic [N-1:0] handoff_masked;
   logic [N-1:0] handoff_grant;
 
-  assign handoff_allowed = handoff_request & (context_buffer ^ {N{current_buffer}} | {N{!previous_live}});
+  assign handoff_allowed = handoff_request & ((context_buffer ^ {N{current_buffer}}) | {N{!previous_live}});
   assign handoff_masked = handoff_allowed & handoff_mask;
   assign handoff_grant = handoff_masked != '0 ? lowest_set(handoff_masked) : lowest_set(handoff_allowed);
   assign handoff_accept = node_ready ? handoff_grant : '0;
@@ -418,7 +416,7 @@ module bvh_collapse
   end
 
   // NODE TO QUANTIZER
-  // A marker has count 0 and no child; no context is busy while it is offered.
+  // A marker goes out with count 0 while no context is busy.
   always_comb begin
     node_count = '0;
     node_internal = '0;

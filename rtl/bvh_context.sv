@@ -1,4 +1,4 @@
-// One collapse context: eight candidate slots that grow a task into a wide node.
+// Collapse context with eight candidate slots that grow one task into a wide node.
 module bvh_context
   import bvh_pkg::*;
 (
@@ -99,7 +99,8 @@ module bvh_context
       .gated_clk  (slot_clk)
     );
 
-    // Both selects low only while the gate is shut, so an AND-OR serves.
+    // Neither select is high only while the gate is shut, which lets an AND-OR
+    // replace the mux.
     assign record = ({RECORD_BITS{write_odd[k]}} & read_odd) | ({RECORD_BITS{write_even[k]}} & read_even);
 
     logic [191:0] box;
@@ -141,24 +142,17 @@ module bvh_context
   end
 
   // AREA ORDER
-  logic [SLOTS-1:0] at_least [SLOTS];   // area of slot k at least that of slot j, for k < j
-  logic [SLOTS-1:0] prefer [SLOTS];     // slot k opens before slot j, ties to the lower slot
+  // Slot k opens before slot j on a larger area, or on an equal one when it
+  // is the lower slot. Each pair of slots shares one comparator.
+  logic [SLOTS-1:0] prefer [SLOTS];
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
       for (int j = 0; j < SLOTS; j++) begin
-        at_least[k][j] = 1'b0;
         if (k < j) begin
-          at_least[k][j] = slot_area[k] >= slot_area[j];
-        end
-      end
-    end
-    for (int k = 0; k < SLOTS; k++) begin
-      for (int j = 0; j < SLOTS; j++) begin
-        if (k < j) begin
-          prefer[k][j] = at_least[k][j];
+          prefer[k][j] = slot_area[k] >= slot_area[j];
         end else if (k > j) begin
-          prefer[k][j] = !at_least[j][k];
+          prefer[k][j] = !(slot_area[j] >= slot_area[k]);
         end else begin
           prefer[k][j] = 1'b1;
         end
@@ -173,11 +167,14 @@ module bvh_context
   pair_t            winner_pair;
   logic [2:0]       winner_slot;
 
+  for (genvar k = 0; k < SLOTS; k++) begin : g_winner
+    assign winner[k] = internal[k] && &(prefer[k] | ~internal);
+  end
+
   always_comb begin
     winner_pair = '0;
     winner_slot = '0;
     for (int k = 0; k < SLOTS; k++) begin
-      winner[k] = internal[k] && &(prefer[k] | ~internal);
       if (winner[k]) begin
         winner_pair = winner_pair | slot_pair[k];
         winner_slot = winner_slot | 3'(k);
@@ -195,33 +192,21 @@ module bvh_context
       fresh <= 1'b0;
     end else begin
       fresh <= state == WRITE;
-      unique case (state)
-        IDLE: begin
-          if (task_take) begin
-            state <= REQUEST;
-          end
-        end
-        REQUEST: begin
-          if (read_grant) begin
-            state <= READ;
-          end
-        end
-        READ: begin
-          state <= WRITE;
-        end
-        WRITE: begin
-          state <= SELECT;
-        end
-        SELECT: begin
-          if (!done) begin
-            state <= REQUEST;
-          end else if (handoff_grant && task_take) begin
-            state <= REQUEST;
-          end else if (handoff_grant) begin
-            state <= IDLE;
-          end
-        end
-      endcase
+      if (state == IDLE && task_take) begin
+        state <= REQUEST;
+      end else if (state == REQUEST && read_grant) begin
+        state <= READ;
+      end else if (state == READ) begin
+        state <= WRITE;
+      end else if (state == WRITE) begin
+        state <= SELECT;
+      end else if (state == SELECT && !done) begin
+        state <= REQUEST;
+      end else if (state == SELECT && handoff_grant && task_take) begin
+        state <= REQUEST;
+      end else if (state == SELECT && handoff_grant) begin
+        state <= IDLE;
+      end
     end
   end
 

@@ -1,4 +1,4 @@
-// Node buffer: even and odd record banks of two treelets, one write and one pair read a cycle.
+// Node buffer holding the even and odd record banks of both treelets.
 module bvh_node_buffer
   import bvh_pkg::*;
 (
@@ -25,15 +25,17 @@ module bvh_node_buffer
   logic [7:0]             bank_addr  [2];
   logic [RECORD_BITS-1:0] bank_rdata [2][2];
 
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      for (int bank = 0; bank < 2; bank++) begin
-        bank_we[b][bank] = write_enable && write_buffer == 1'(b) && write_index[0] == 1'(bank);
-      end
-      bank_ce[b][0] = bank_we[b][0] || (read_even && read_buffer == 1'(b));
-      bank_ce[b][1] = bank_we[b][1] || (read_odd && read_buffer == 1'(b));
-      bank_addr[b] = write_enable && write_buffer == 1'(b) ? write_index[8:1] : read_word;
-    end
+  for (genvar b = 0; b < 2; b++) begin : g_port
+    logic filling;
+    logic draining;
+
+    assign filling = write_enable && write_buffer == 1'(b);
+    assign draining = read_buffer == 1'(b);
+    assign bank_we[b][0] = filling && !write_index[0];
+    assign bank_we[b][1] = filling && write_index[0];
+    assign bank_ce[b][0] = bank_we[b][0] || (read_even && draining);
+    assign bank_ce[b][1] = bank_we[b][1] || (read_odd && draining);
+    assign bank_addr[b] = filling ? write_index[8:1] : read_word;
   end
 
   bvh_sram_256x256 u_nb_t0_even (

@@ -435,7 +435,7 @@ def check_chains(design, expected_chains, failures):
         ends = bool(flops) and not inputs and end in reached
         if not failures.check(ends, f"scan chain {index} does not run from scan_in[{index}] to scan_out[{index}]"):
             continue
-        failures.check("stage_first" not in flops[-1], f"scan chain {index} ends on {flops[-1]}, a synchronizer's first stage")
+        failures.check(not re.search(r"\.stage_first$", flops[-1]), f"scan chain {index} ends on {flops[-1]}, a synchronizer's first stage")
         chains.append(len(flops))
     if len(chains) == expected_chains and expected_chains > 1:
         core_chains = chains[:-1]

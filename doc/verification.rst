@@ -160,7 +160,9 @@ work only.
      - Treelets of full nodes, each timed from its first node to its last
        (``FIGURE full_node_cycles``) against the same limit. Records taken one
        a cycle, with ``bn_ready`` high through treelets and across boundaries
-       while a buffer is free.
+       while a buffer is free. In the last treelet, 15 nodes end with choices
+       between slots 1, 5 and 6 that the area order decides, so every context
+       meets them.
      - R1, S3
    * - ``small``
      - ``small``
@@ -171,7 +173,12 @@ work only.
      - ``bad_treelets``
      - Dropped ``bn_last``, 511th record without ``bn_last``, count mismatch,
        pair out of range. Sticky ``error_treelet``, rejected treelets counted in
-       stream order, following treelets written from the right index.
+       stream order, following treelets written from the right index. The case
+       ends with a full treelet and eight groups of a 128-primitive treelet, a
+       short rejected one and a short good one. Writes are held while the first
+       two large treelets arrive and then run at 5% ready, so each short pair is
+       loaded while the large treelet before it drains, and the good one waits
+       behind the rejected one.
      - R6, S5
    * - ``malformed``
      - ``malformed``
@@ -236,13 +243,13 @@ All runs also check the writer at power-up (no AXI valid in reset), the
 power-up status and registers, the ring readback after each access, idle write
 channels once everything is done, and the final counts.
 
-The 12 runs take about 2 s together on the RTL.
-The longest is ``stalls`` at about 12,000 ``clk`` cycles.
+The 12 runs take about 4.5 s together on the RTL.
+The longest is ``bad_treelets`` at about 22,000 ``clk`` cycles.
 
 Results
 -------
 
-All 12 runs pass on the present RTL with four contexts, at seeds 1 to 9.
+All 12 runs pass on the present RTL with three contexts, at seeds 1 to 9.
 
 .. list-table::
    :header-rows: 1
@@ -251,11 +258,11 @@ All 12 runs pass on the present RTL with four contexts, at seeds 1 to 9.
      - Limit
      - Measured
    * - ``node_cycles`` (``workload``)
-     - 9
-     - 6.862
+     - 12
+     - 6.917
    * - ``full_node_cycles`` (``full_nodes``)
-     - 9
-     - 8.905
+     - 12
+     - 10.452
 
 The bench found two faults in the first RTL, and both are fixed:
 
@@ -265,6 +272,49 @@ The bench found two faults in the first RTL, and both are fixed:
 * The status copy in the ring was refreshed by one request and acknowledge
   pair and could be 50 to 60 ns old at a capture, against the 40 ns allowed
   (``nodes_written`` low in each polling run).
+
+Mutants
+~~~~~~~
+
+Three mutants once survived the bench. Two of them now fail a run, and we
+checked each by hand on a mutated copy of the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What shows it
+     - Run
+   * - second load token of the collapse engine, reject bit inverted
+     - A good treelet loaded behind a waiting rejected one is dropped, so its
+       nodes are never written and the done count runs ahead.
+     - ``bad_treelets``
+   * - area order of the third context, slot 1 or slot 6 always preferred
+       over slot 5
+     - Two slots win at once and the wrong pair is read, so the treelet never
+       finishes and the watchdog ends the run.
+     - ``full_nodes``
+   * - third status snapshot clocked in every cycle
+     - None, see below.
+     -
+
+The inverted token bit also feeds back while the token waits, so it flips in
+every cycle of the wait and only a wait of even length shows it. This is why
+``bad_treelets`` repeats the queue eight times with different waits. The run
+fails on that mutant at seeds 1 to 9.
+
+The third snapshot channel then holds the counters of the previous ``clk``
+cycle instead of those at its request. A capture still returns values no more
+than four ``cfg_clk`` periods old, which is all the interface promises, so no
+run can fail on it. The one visible difference is that captures on consecutive
+``cfg_clk`` edges can show ``nodes_written`` or ``treelets_done`` step back by
+one channel's age. The interface does not say that a later capture never reads
+lower, so we do not test for it.
+
+With these runs the mutant check catches 29 of the 30 mutants drawn over all
+modules and 19 of the 20 drawn in control logic. The other survivor, a carry
+stuck at 0 in the scale difference of the quantizer, came with a later draw and
+has no test yet.
 
 Readings of the specification
 -----------------------------

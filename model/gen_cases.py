@@ -341,19 +341,79 @@ def full_shape(rng, nodes=36):
     return fill_counts(rng, root, 256)
 
 
+def corner_leaf(low, high, corner, fraction=0.1):
+    """Leaf cube in one corner of a region, so that unions reach the region's bounds."""
+    size = [(high[axis] - low[axis]) * fraction for axis in range(3)]
+    base = [high[axis] - size[axis] if corner >> axis & 1 else low[axis] for axis in range(3)]
+    return Leaf(1, box_bits(base, [base[axis] + size[axis] for axis in range(3)]))
+
+
+def region(low, high, start, end):
+    return ([low[axis] + (high[axis] - low[axis]) * start[axis] for axis in range(3)],
+            [low[axis] + (high[axis] - low[axis]) * end[axis] for axis in range(3)])
+
+
+def eight_leaves(low, high):
+    leaves = [corner_leaf(low, high, corner) for corner in range(8)]
+    return random_binary(random.Random(0), leaves)
+
+
+def area_order_tree(level, low, high):
+    """Wide node whose later choices fall to slot 5 against slots 1 and 6.
+
+    The even side is a chain of four pairs whose odd children are leaves. Slot 1 then
+    holds a small internal child and slot 5 a larger one, whose pair puts two internal
+    children in slots 5 and 6, the one in slot 5 the larger.
+    """
+    if level == 0:
+        return eight_leaves(low, high)
+    small = region(low, high, (0.75, 0.75, 0.0), (0.95, 0.95, 0.2))
+    kept = region(low, high, (0.05, 0.5, 0.5), (0.5, 0.95, 0.95))
+    opened_region = region(low, high, (0.5, 0.05, 0.45), (0.98, 0.55, 0.95))
+    opened = Inner(corner_leaf(*opened_region, 0), corner_leaf(*opened_region, 7))
+    top = Inner(opened, area_order_tree(level - 1, *kept))
+    chain = Inner(corner_leaf(low, high, 0), top)
+    for corner in (1, 2, 7):
+        chain = Inner(chain, corner_leaf(low, high, corner, 0.05))
+    return Inner(chain, area_order_tree(level - 1, *small))
+
+
+def area_order_records(rng):
+    tree = area_order_tree(4, [-40.0, -30.0, -20.0], [40.0, 30.0, 20.0])
+    leaves = []
+    walk = [tree]
+    while walk:
+        node = walk.pop()
+        if isinstance(node, Leaf):
+            leaves.append(node)
+        else:
+            walk += [node.even, node.odd]
+    extra = 256 - len(leaves)
+    for leaf in rng.sample(leaves, extra):
+        leaf.count = 2
+    records = records_of(tree, rng.randrange(1 << 23), rng)
+    nodes = model.collapse_treelet(records)
+    assert all(node.children == SLOTS for node in nodes)
+    assert sum(1 for node in nodes if node.mask == 0x42) == 15, "area order tree did not collapse as planned"
+    return records
+
+
 def full_nodes_case():
     rng = random.Random("full_nodes")
-    case = Case("full_nodes", "256-primitive treelets in which every node has eight children")
+    case = Case("full_nodes", "256-primitive treelets in which every node has eight children, the last with "
+                              "choices between slots 1, 5 and 6 decided by area")
     for _ in range(3):
         shape = full_shape(rng)
         records, _ = shaped_records(rng, shape, [SLOTS] * 36)
         case.add(records)
+    case.add(area_order_records(rng))
     return case
 
 
 def bad_treelets_case():
     rng = random.Random("bad_treelets")
-    case = Case("bad_treelets", "rejected treelets, each followed by a good one")
+    case = Case("bad_treelets", "rejected treelets, each followed by a good one, and last short rejected "
+                                 "and good treelets loaded while large ones drain")
     low = [0.0, 0.0, 0.0]
     high = [64.0, 32.0, 16.0]
 
@@ -390,6 +450,13 @@ def bad_treelets_case():
     # a lone internal record
     case.add([model.encode_record(leaf_in(rng, 1, low, high).box, 1, 0, 2)], "reject")
     case.add(normal(5))
+
+    # short rejected and good treelets loaded while a large treelet drains
+    case.add(normal(256, [1] * 256))
+    for good, bad in ((1, 6), (2, 3), (3, 9), (4, 4), (1, 2), (2, 7), (5, 3), (1, 5)):
+        case.add(normal(128, [1] * 128))
+        case.add(normal(bad, [1] * bad)[:-1], "reject")
+        case.add(normal(good) if good > 1 else records_of(leaf_in(rng, 1, low, high), 77))
     return case
 
 

@@ -1615,6 +1615,35 @@ module bvh_tb;
     wait_done(1);
   endtask
 
+  // The case ends with a full treelet and then eight groups of a large
+  // treelet, a short rejected one and a short good one. Writes are held while
+  // the full one and the first large one come in and then run at a slow pace,
+  // so the FIFO stays full and each short pair is loaded while the large
+  // treelet before it drains. The good one then waits behind the rejected one
+  // in the collapse engine, for a different number of cycles in each group,
+  // because a fault in the waiting entry may show only on waits of one parity.
+  task automatic run_bad_treelets();
+    ready_percent = 70;
+    response_latency = 12;
+    link_gap_percent = 20;
+    enable_with(random_base(), random_first());
+    send_treelets(0, treelet_total);
+
+    // queue behind rejected treelets
+    wait_entries_taken(treelet_total - 24, 0);
+    link_gap_percent = 0;
+    hold_data = 1;
+    while (send_position < treelet_total - 23)
+      read_status();
+    hold_data = 0;
+    ready_percent = 5;
+    while (!all_sent())
+      read_status();
+    repeat (2) read_status();
+    ready_percent = 70;
+    wait_done(1);
+  endtask
+
   task automatic run_slverr();
     ready_percent = 80;
     response_latency = 8;
@@ -1880,12 +1909,13 @@ module bvh_tb;
     case (test_name)
       "workload": run_workload();
       "full_nodes": run_workload();
-      "small", "bad_treelets", "malformed", "slverr": begin
+      "small", "malformed", "slverr": begin
         if (test_name == "slverr")
           run_slverr();
         else
           run_case_checked(random_base(), random_first());
       end
+      "bad_treelets": run_bad_treelets();
       "extremes": begin
         first = random_first();
         run_case_checked(wrapping_base(first), first);

@@ -21,7 +21,7 @@ the node buffer.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock at SS, setup | 1.176 ns, WNS >= 0 | +0.001 ns after placement (ideal clocks) | 002, 29bbf53 |
-| Node interval | max(8, 36 / CONTEXTS) = 12 cycles | 6.917 (workload), 10.267 (full nodes) | bench, 29bbf53 |
+| Node interval | max(8, 36 / CONTEXTS) = 12 cycles | 6.917 (workload), 10.452 (full nodes) | bench, b9e2776 |
 | Contexts | 3 to 5 | 3 | 001 |
 | Placed cells | about 50,000 (estimate) | 89,816 (taps and macros aside) | 002, 29bbf53 |
 | Utilization at the floorplan | 54% | 54.3% | 002 |
@@ -31,8 +31,8 @@ the node buffer.
 | RVT share after recovery | at least 30% of cells | 29.5% before recovery; ECO not built | 002 |
 | Hold at FF | >= 0 | not run (no clock tree yet) | |
 | Static IR drop | 3% per rail | not run (no routed database yet) | |
-| Line and branch coverage | 90% | passes | signoff coverage, 8c3ecc8 |
-| Mutants | 26 of 30, 14 of 20 | passes, 3 survivors | signoff mutants, 8c3ecc8 |
+| Line and branch coverage | 90% | passes | signoff coverage, 0a379a1 |
+| Mutants | 26 of 30, 14 of 20 | passes (29 of 30, 19 of 20 in one draw) | signoff mutants, b9e2776 |
 
 The design is not signed off.
 The flow ends at placement; the clock tree, routing, the hand-off views and the
@@ -56,7 +56,7 @@ OpenROAD-flow-scripts' ASAP7 platform at `$FLOW_HOME/platforms/asap7`.
 | `python3 model/gen_cases.py` | regenerates the test cases under `tests/cases/` |
 
 `.ci/run` calls `make ci`.
-CI takes about an hour on this design, most of it in placement and mutants.
+CI took 33 minutes on commit 0a379a1 (15 cores), over the 20-minute aim: synthesis, the placement of 95,000 cells and the mutants take most of it.
 
 ## Documents
 

@@ -34,6 +34,11 @@ the node buffer.
 | Line and branch coverage | 90% | passes | signoff coverage, 0a379a1 |
 | Mutants | 26 of 30, 14 of 20 | passes (29 of 30, 19 of 20 in one draw) | signoff mutants, b9e2776 |
 
+Run 002 placed the RTL of commit 29bbf53. Commit f5f0e4b later shortened
+paths in the assembler and the collapse engine without changing the function;
+the placement with timing has not been rerun on it, and the CI placement runs
+without timing.
+
 The design is not signed off.
 The flow ends at placement; the clock tree, routing, the hand-off views and the
 leakage ECO are the next work, and every check that needs them is listed in

@@ -35,7 +35,7 @@ the node buffer.
 | Mutants | 26 of 30, 14 of 20 | passes (29 of 30, 19 of 20 in one draw) | signoff mutants, b9e2776 |
 
 Run 002 placed the RTL of commit 29bbf53. Commit f5f0e4b later shortened
-paths in the assembler and the collapse engine without changing the function;
+paths in the assembler and the collapse engine and defined addresses at the 2^24 index wrap;
 the placement with timing has not been rerun on it, and the CI placement runs
 without timing.
 

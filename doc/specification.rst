@@ -208,8 +208,8 @@ The root's pair is claimed when the treelet starts.
 A pair is claimed when a context opens it in step 2, and when a task is pushed
 for it (see Allocation).
 
-* If the candidate chosen in step 2 names a pair that is already claimed, the
-  pair is not read.
+* If the candidate chosen in step 2 names a pair that is already claimed, its
+  read data is discarded (the macros may still be read).
   The candidate stays in its slot as a leaf (it is no longer internal), the
   sticky error ``error_tree`` is set, and step 2 continues.
 * If an internal child of a finished node names a pair that is already claimed,
@@ -419,7 +419,8 @@ Performance
 
 A full node reads 1 + 6 pairs.
 With a four-cycle expansion loop (select, address, read, write-back) one context
-needs 27 cycles for it, so four contexts offer a node every 6.75 cycles at the
+needs 28 cycles for it, the hand-off cycle serving as the select cycle of the
+next task's first read, so four contexts offer a node every 7 cycles at the
 read port.
 The quantizer takes one cycle per child present, eight for a full node.
 The node interval target is ``max(8, 36 / CONTEXTS)`` cycles: 9 at four contexts,

@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The emitter is one flat block of about 96,000 placed cells and seven SRAM
+The emitter is one flat block of about 90,000 placed cells and seven SRAM
 macros in a 2:1 outline.
 Records enter on the west edge and nodes leave on the east edge, so the
 floorplan follows the data from west to east.
@@ -24,17 +24,17 @@ because the floorplan check holds utilization at the floorplan to 54 +- 1%.
    * - Item
      - Value
    * - Cells after synthesis
-     - 93,342, of which 24,962 flops, 312 clock gates and 9,702 buffers
+     - 94,014, of which 24,965 flops, 312 clock gates and 10,330 buffers
    * - Cell area after the scan swap (LEF footprints)
-     - 15,485 um2
+     - 15,525 um2
    * - Macros, 4 x 33.25 x 84.0 and 3 x 33.25 x 46.8 um
      - 15,840 um2
    * - Core at 54%
-     - 58,010 um2 wanted, 341.82 x 169.83 um taken (629 rows)
+     - 58,083 um2 wanted, 341.82 x 169.83 um taken (629 rows)
    * - Die
      - 343.98 x 171.99 um
    * - Utilization at the floorplan, taps included
-     - 54.3%
+     - 54.4%
 
 The die is exactly twice as wide as it is tall.
 A margin of 1.08 um (four rows) lies between die and core, so that the pins
@@ -43,7 +43,7 @@ The die height solves (2h - 2m)(h - 2m) = core area and is rounded to whole
 rows, which moves utilization by less than 0.1%.
 
 The plan expected about 9,400 um2 of cells and an outline of 306 x 153 um.
-Synthesis gives 1.65 times that area, mostly because the RTL holds 24,962
+Synthesis gives 1.65 times that area, mostly because the RTL holds 24,965
 flops with three contexts against the 17,000 planned with four, so the
 outline grew to 344 x 172 um.
 
@@ -240,13 +240,117 @@ The macros draw 6 mW for each 256x256 and 3 mW for each 64x256, 33 mW in all.
 * A row draws its current from the M5 straps on both sides, so no cell is more
   than 2.7 um of rail from a via stack.
 
-We estimate the drop after placement with OpenROAD's analyzer, at SS (0.63 V),
-with the macro powers above and the default switching activity of the
-analyzer (ESTIMATE).
+We estimate the drop after placement with OpenROAD's analyzer at SS
+(0.63 V), with the macro powers above and the analyzer's default switching
+activity, 92 mW in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Where
+   * - VDD
+     - 14.5 mV (2.30%)
+     - first row above ``u_fifo_1`` and ``u_fifo_2``
+   * - VSS
+     - 8.6 mV (1.37%)
+     - ingest, west of the core
+
+The worst VDD row is the first one above the FIFO macros, where the M5 straps
+of the core grid stop at the 2 um halo, so its rails are fed from the ends of
+the row.
+That leaves 0.7% of the 3% for the top level on VDD, so the row is the first
+place to strengthen, by running the core straps down to the macro edge.
 Sign-off takes the activity of the workload run at TT, so its figure will
-differ, but the estimate shows the margin of the grid.
+differ.
+These figures rest on the typical-only SRAM models and are estimates.
 
 First placement
 ---------------
 
-(PLACEMENT)
+The figures below are from the three-context RTL, placed with the SDC of mode
+``func`` at SS, with scan flops, clock gates, 5% OCV, 35 ps of uncertainty and
+ideal clocks.
+The flow writes the layout picture to ``place/place.png`` in its build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Placed cells (taps aside)
+     - 90,176, of which 24,965 scan flops
+   * - Cell area
+     - 15,562 um2, 36.9% of the core outside the macros
+   * - Utilization with taps and macros
+     - 54.5%
+   * - Vt mix
+     - RVT 29.5%, LVT 70.5%, SLVT 0.0%
+   * - Setup WNS and TNS at SS
+     - +0.2 ps, 0 ps
+   * - Slew, capacitance and fanout misses
+     - none
+   * - Global route overflow (five rounds)
+     - 112 (M6 61, M4 49, M2 1, M3 1), usage 22.9%
+   * - Wire length
+     - 1.10 m
+   * - Scan chains
+     - 15 of 1,642 or 1,643 flops on ``clk``, one of 327 on ``cfg_clk``
+
+Density
+~~~~~~~
+
+* The ingest fills the west column and the area west of the treelet 0 pair.
+* The collapse engine fills the band under the pairs from the ingest to
+  the middle of the core, and its read path climbs into both channels, with
+  the node-buffer logic beside the macros.
+* The quantizer sits in the band east of the middle, next to ``u_fifo_0``,
+  and the assembler lies in the FIFO channel and along the top of the FIFO
+  macros.
+* The AXI writer fills the east strip.
+* The task queue, 256 entries of 8 bits, takes most of the north-east corner
+  that the plan gave to the hand-off register, the quantizer and the
+  assembler. The ring logic lies at the west end of that corner, about 100 um
+  east of its pins.
+
+Congestion
+~~~~~~~~~~
+
+All but three of the 109 overflowing cells of the global route lie between
+x 140 and 200 um and y 100 and 180 um, over ``u_nb_t1_even`` and beside the
+keep-out.
+Between the node-buffer macros the keep-out blocks every layer, and over them
+M1 to M4 are blocked, so east-west wires at that height have only M6, which
+the straps already take 14% of.
+The nets there run from the treelet 0 pair to the treelet 1 pair at y 120 to
+170 um:
+
+* the write index and data of the node buffer, which reach the pins of all
+  four macros along their whole height;
+* the read multiplexer of the two pairs and some of the contexts' candidate
+  registers that the placer has put high up in the channels.
+
+The overflow is small, but it marks the first place to relieve.
+A copy of the write register for each treelet at the foot of its channel,
+and soft blockages over the upper half of the channels, would keep that
+traffic in the band below, where every layer is free and where the plan puts
+the read registers.
+
+Worst paths
+~~~~~~~~~~~
+
+Before timing repair, nine endpoints missed setup by up to 74 ps.
+One round of ``repair_timing`` at SS closed them by moving 18 cells to a
+faster Vt and upsizing one.
+The worst paths left are in the assembler:
+
+* the address of a node from its index (``next_index[0]`` to
+  ``last_address[47]``, +0.2 ps), a 48-bit sum in one cycle;
+* the offset of a beat to the address field of a FIFO entry
+  (``beat_offset[4]`` to ``fifo_wr_data[687]``, +3.1 ps).
+
+The crossing paths, now ending at the assembler's own copy of the node base,
+have 902 ps to spare against their 1.176 ns bound, and the ring's own paths
+over 5 ns.
+Hold is not judged here, as the clocks are still ideal.

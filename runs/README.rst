@@ -37,3 +37,12 @@ the stage says otherwise.
      - not run
      - not run
      - 15,518 cells, 15,840 macros
+   * - 004-placement-after-path-fixes
+     - after f5f0e4b
+     - detailed placement, global route
+     - +0.0002
+     - 0
+     - not run
+     - 112
+     - not run
+     - 15,525 after the scan swap, 15,840 macros

@@ -11,19 +11,28 @@ SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PDN_DIR := $(BUILD)/pdn
 PLACE_DIR := $(BUILD)/place
+CTS_DIR := $(BUILD)/cts
+GRT_DIR := $(BUILD)/grt
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
+TOP := bvh_emitter
 
 OPENROAD := openroad -no_init -no_splash -exit
 export FLOW_HOME NUM_THREADS
 export FLOW_DIR := flow
 export LIB_DIR
 
-.PHONY: synth floorplan pdn place check-floorplan check-floorplan-fault ci FORCE
+.PHONY: synth floorplan pdn place cts grt route final check-floorplan check-floorplan-fault ci FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/synth.v
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 pdn: $(PDN_DIR)/pdn.odb
 place: $(PLACE_DIR)/place.odb
+cts: $(CTS_DIR)/cts.odb
+grt: $(GRT_DIR)/grt.odb
+route: $(ROUTE_DIR)/route.odb
+final: $(FINAL_DIR)/$(TOP).gds
 
 # INPUT STAMPS
 # Each stage stamps the hash of its inputs. The stamp file is rewritten only
@@ -101,6 +110,63 @@ $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha256
 	    || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
 	@cat $(PLACE_DIR)/place_summary.txt
 
+# CLOCK TREE, WITH REPAIR AT SS AND FF
+$(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/place.odb FORCE
+	$(call stamp,flow/cts.tcl flow/corners.tcl flow/reports.tcl $(SDC) $<)
+
+$(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
+	STAGE_DIR=$(CTS_DIR) DATABASE=$(PLACE_DIR)/place.odb SDC=$(SDC) \
+	    $(OPENROAD) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 \
+	    || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
+	@cat $(CTS_DIR)/timing_summary.txt
+
+# GLOBAL ROUTE, WITH REPAIR ON ITS PARASITICS
+$(GRT_DIR)/inputs.sha256: $(CTS_DIR)/cts.odb FORCE
+	$(call stamp,flow/grt.tcl flow/corners.tcl flow/reports.tcl $(SDC) $<)
+
+$(GRT_DIR)/grt.odb: $(GRT_DIR)/inputs.sha256
+	STAGE_DIR=$(GRT_DIR) DATABASE=$(CTS_DIR)/cts.odb SDC=$(SDC) \
+	    $(OPENROAD) flow/grt.tcl > $(GRT_DIR)/grt.log 2>&1 \
+	    || { tail -20 $(GRT_DIR)/grt.log; exit 1; }
+	@cat $(GRT_DIR)/timing_summary.txt
+
+# DETAILED ROUTE AND FILL
+$(ROUTE_DIR)/inputs.sha256: $(GRT_DIR)/grt.odb FORCE
+	$(call stamp,flow/route.tcl flow/corners.tcl $< $(GRT_DIR)/grt.guide)
+
+$(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
+	STAGE_DIR=$(ROUTE_DIR) DATABASE=$(GRT_DIR)/grt.odb GUIDES=$(GRT_DIR)/grt.guide \
+	    $(OPENROAD) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 \
+	    || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
+	@tail -3 $(ROUTE_DIR)/route_drc.rpt
+
+# FINAL DATABASE, EXTRACTION AND GDS
+# The GDS takes each standard cell's layout from the kit. The SRAMs have no
+# layout and stay empty cells, which sign-off reads as black boxes.
+$(FINAL_DIR)/inputs.sha256: $(ROUTE_DIR)/route.odb FORCE
+	$(call stamp,flow/final.tcl flow/corners.tcl flow/reports.tcl flow/layout_image.py $(SDC) $<)
+
+$(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha256
+	STAGE_DIR=$(FINAL_DIR) DATABASE=$(ROUTE_DIR)/route.odb SDC=$(SDC) \
+	    $(OPENROAD) flow/final.tcl > $(FINAL_DIR)/final.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/final.log; exit 1; }
+	@cat $(FINAL_DIR)/timing_summary.txt $(FINAL_DIR)/cell_summary.txt
+
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(FINAL_DIR)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(FINAL_DIR)
+	GDS_ALLOW_EMPTY='fakeram7_.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(FINAL_DIR)/$(TOP).def \
+	    -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FINAL_DIR)/klayout.lyt \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FINAL_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	klayout -b -rd def_path=$(FINAL_DIR)/$(TOP).def -rd png_path=$(FINAL_DIR)/$(TOP).png \
+	    -r flow/layout_image.py > $(FINAL_DIR)/layout_image.log 2>&1
+
 # FLOORPLAN CHECK
 CHECK_ARGS := --floorplan-def $(FLOORPLAN_DIR)/floorplan.def --flow flow --scan-chains 16
 
@@ -150,3 +216,36 @@ ci-flow:
 	signoff run signoff/bvh.toml --early $(PLACE_DIR)/place.odb -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early
 
 ci: model xcheck xcheck-fault ci-function ci-flow
+
+# SIGN-OFF
+# The command judges the final layout in both modes at SS and FF. The
+# project's own scripts then cover scan shift, the reset simulation and the
+# targets that the command does not measure. Every one runs even when an
+# earlier one fails.
+SIGNOFF_OUT := $(BUILD)/signoff/bvh
+
+.PHONY: signoff own-checks
+signoff: final
+	status=0; \
+	signoff run signoff/bvh.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff_bvh.log 2>&1 || status=1; \
+	tail -60 $(BUILD)/signoff_bvh.log; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks: final
+	status=0; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DIR)/$(TOP).def $(CHECK_ARGS) || status=1; \
+	$(PYTHON) scripts/check_vt.py --def $(FINAL_DIR)/$(TOP).def || status=1; \
+	cat $(FINAL_DIR)/timing_summary.txt; \
+	exit $$status
+
+# The Vt check must fail on a copy of the placed DEF in which every LVT cell
+# is turned to SLVT.
+check-vt-fault: $(PLACE_DIR)/place.odb
+	sed '/^ *- /s/_ASAP7_75t_L /_ASAP7_75t_SL /' $(PLACE_DIR)/place.def > $(PLACE_DIR)/place_slvt.def
+	if $(PYTHON) scripts/check_vt.py --def $(PLACE_DIR)/place_slvt.def > $(PLACE_DIR)/place_slvt.txt; then \
+	    echo "the Vt check passed a design over the SLVT share" >&2; exit 1; \
+	fi
+	grep "VT FAIL: SLVT" $(PLACE_DIR)/place_slvt.txt

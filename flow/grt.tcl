@@ -23,9 +23,11 @@ global_route -congestion_iterations 50 \
     -congestion_report_file $out_dir/congestion.rpt -verbose
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
+# Slew and load were repaired at placement. repair_design on global-route
+# parasitics made no progress in 20 minutes at this size, so only timing is
+# repaired here.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 72
 repair_timing -hold -hold_margin 10 -max_buffer_percent 15 -max_utilization 72
 detailed_placement

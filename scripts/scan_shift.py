@@ -1,0 +1,398 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CHAINS = 16
+TOP = "bvh_emitter"
+BENCH = ROOT / "tb" / "bvh_scan_shift_tb.sv"
+KIT_MODELS = ["asap7sc7p5t_INVBUF_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
+              "asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_OA_RVT_TT_201020.v",
+              "asap7sc7p5t_SEQ_RVT_TT_220101.v"]
+VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+MACRO = re.compile(r"^fakeram")
+
+
+class CheckError(Exception):
+    pass
+
+
+# CHAIN FILE
+def read_chains(path):
+    chains = {}
+    current = None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if fields[0] == "chain":
+            if len(fields) != 5 or fields[3:] != [f"scan_in[{fields[1]}]", f"scan_out[{fields[1]}]"]:
+                raise CheckError(f"{path}:{number}: unexpected chain line '{line}'")
+            current = int(fields[1])
+            if current in chains:
+                raise CheckError(f"{path}:{number}: chain {current} is listed twice")
+            chains[current] = {"length": int(fields[2]), "flops": []}
+        elif current is None:
+            raise CheckError(f"{path}:{number}: flop name before the first chain line")
+        else:
+            chains[current]["flops"].append(line.strip().replace("\\", ""))
+    for chain, entry in chains.items():
+        if len(entry["flops"]) != entry["length"]:
+            raise CheckError(f"{path}: chain {chain} gives length {entry['length']} "
+                             f"but lists {len(entry['flops'])} flops")
+    return chains
+
+
+# NETLIST
+def net_name(text):
+    text = text.strip()
+    return text[1:] if text.startswith("\\") else text
+
+
+def read_netlist(path):
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", "", path.read_text(), flags=re.S)
+    match = re.search(rf"\bmodule\s+{TOP}\s*\([^;]*\);(.*?)\bendmodule\b", text, flags=re.S)
+    if not match:
+        raise CheckError(f"{path} holds no module {TOP}")
+    instances = []
+    aliases = []
+    for statement in match.group(1).split(";"):
+        statement = statement.strip()
+        word = statement.split(None, 1)[0] if statement else ""
+        if word in ("", "input", "output", "inout", "wire", "reg", "supply0", "supply1"):
+            continue
+        if word == "assign":
+            left, right = statement[len("assign"):].split("=", 1)
+            aliases.append((net_name(right), net_name(left)))
+            continue
+        parts = re.match(r"(\S+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", statement, flags=re.S)
+        if not parts:
+            raise CheckError(f"{path}: cannot read the statement '{statement[:80]}'")
+        pins = {}
+        for pin, connection in re.findall(r"\.(\w+)\s*\(\s*((?:\{[^}]*\})|[^()]*?)\s*\)\s*(?=,|$)",
+                                           parts.group(3), flags=re.S):
+            pins[pin] = connection
+        instances.append({"cell": parts.group(1), "name": net_name(parts.group(2)), "pins": pins})
+    return instances, aliases
+
+
+# KIT MODELS
+# The kit's models read their inputs through the delayed_ nets of their timing
+# checks, which nothing drives once the timing section is removed, so the
+# inputs are read directly.
+def kit_modules(platform):
+    modules = {}
+    primitives = {}
+    for name in KIT_MODELS:
+        text = (platform / "verilog" / "stdcell" / name).read_text()
+        for body in re.findall(r"^primitive\s.*?^endprimitive", text, flags=re.S | re.M):
+            primitives[body.split()[1]] = body
+        for body in re.findall(r"^module\s.*?^endmodule", text, flags=re.S | re.M):
+            body = re.sub(r"^\s*// Timing\b.*?(?=^endmodule)", "", body, flags=re.S | re.M)
+            ports = re.match(r"module\s+\w+\s*\(([^)]*)\)", body).group(1).replace(" ", "").split(",")
+            delayed = "|".join(f"delayed_{pin}" for pin in ports)
+            body = re.sub(rf"^\s*wire\s+({delayed})(\s*,\s*({delayed}))*\s*;\n", "", body, flags=re.M)
+            body = re.sub(rf"\b({delayed})\b", lambda match: match.group(1)[len("delayed_"):], body)
+            cell = re.match(r"module\s+(\w+)", body).group(1)
+            modules[cell] = body
+    return modules, primitives
+
+
+def cell_function(body):
+    ports = re.match(r"module\s+\w+\s*\(([^)]*)\)", body).group(1).replace(" ", "").split(",")
+    gates = re.findall(r"^\s*(buf|not|and|or|nand|nor|xor|xnor|altos_\w+)\s*\(", body, flags=re.M)
+    if ports == ["Y", "A"] and gates in (["buf"], ["not"]):
+        return "buffer" if gates == ["buf"] else "inverter"
+    if "SI" in ports and "SE" in ports and "QN" in ports:
+        return "scan_flop"
+    return "other"
+
+
+def write_models(platform, cells, macros, path):
+    modules, primitives = kit_modules(platform)
+    functions = {}
+    text = ["// Generated by scripts/scan_shift.py from the ASAP7 kit models", "`timescale 1ns/10ps"]
+    text.extend(primitives.values())
+    for cell in sorted(cells):
+        # SRAMs are in no chain and stand as empty modules
+        if cell in macros:
+            ports = "".join(f"  input [{width - 1}:0] {pin};\n" for pin, width in sorted(macros[cell].items()))
+            text.append(f"module {cell} ({', '.join(sorted(macros[cell]))});\n{ports}endmodule")
+            functions[cell] = "macro"
+            continue
+        if PHYSICAL_ONLY.match(cell):
+            text.append(f"module {cell};\nendmodule")
+            functions[cell] = "other"
+            continue
+        reference = VT_SUFFIX.sub("_ASAP7_75t_R", cell)
+        if reference not in modules:
+            raise CheckError(f"no kit model for cell {cell}")
+        body = modules[reference].replace(reference, cell)
+        functions[cell] = cell_function(body)
+        # Every clock pin sees its edge in the same time step but behind a
+        # different number of gates (clock gates, tree buffers). The flop
+        # output is delayed by 50 ps so that no flop can shift two stages on
+        # one edge.
+        if re.match(r"(SDF|DFF)", cell):
+            body, count = re.subn(r"^(\s*)buf\s*\((QN?),", r"\1buf #(0.05) (\2,", body, flags=re.M)
+            if count != 1:
+                raise CheckError(f"cannot place the output delay in the model of {cell}")
+        text.append(body)
+    path.write_text("\n\n".join(text) + "\n")
+    return functions
+
+
+# STRUCTURAL TRACE
+# Buffers and inverters are followed from scan_in to each scan input and on to
+# scan_out. The inversions counted on the way give the polarity at scan_out.
+class Connectivity:
+    def __init__(self, instances, aliases, functions):
+        self.instances = instances
+        self.functions = functions
+        self.loads = {}
+        for index, instance in enumerate(instances):
+            for pin, net in instance["pins"].items():
+                if net and not net.startswith("{"):
+                    self.loads.setdefault(net_name(net), []).append((index, pin))
+        self.aliases = {}
+        for source, target in aliases:
+            self.aliases.setdefault(source, []).append(target)
+
+    def reach(self, start):
+        found = []
+        seen = set()
+        frontier = [(start, 0)]
+        while frontier:
+            net, inversions = frontier.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net.startswith("scan_out["):
+                found.append((net, inversions))
+            for target in self.aliases.get(net, []):
+                frontier.append((target, inversions))
+            for index, pin in self.loads.get(net, []):
+                instance = self.instances[index]
+                function = self.functions[instance["cell"]]
+                if function == "scan_flop" and pin == "SI":
+                    found.append((index, inversions))
+                elif function in ("buffer", "inverter") and pin == "A" and "Y" in instance["pins"]:
+                    frontier.append((net_name(instance["pins"]["Y"]), inversions + (function == "inverter")))
+        return found
+
+    def trace(self, chain, limit):
+        net = f"scan_in[{chain}]"
+        if net not in self.loads and net not in self.aliases:
+            return None, 0, f"scan_in[{chain}] drives nothing"
+        order = []
+        visited = set()
+        inversions = 0
+        while len(order) <= limit:
+            found = self.reach(net)
+            where = f"after flop {len(order)} ({order[-1]})" if order else "from scan_in"
+            if len(found) != 1:
+                names = ", ".join(str(item[0]) if isinstance(item[0], str) else self.instances[item[0]]["name"]
+                                  for item in found[:3])
+                return order, inversions, f"the trace {where} reaches {len(found)} scan inputs ({names or 'none'})"
+            target, steps = found[0]
+            inversions += steps
+            if isinstance(target, str):
+                if target != f"scan_out[{chain}]":
+                    return order, inversions, f"the trace ends on {target}"
+                return order, inversions % 2, None
+            if target in visited:
+                return order, inversions, f"the trace {where} loops back"
+            visited.add(target)
+            instance = self.instances[target]
+            order.append(instance["name"])
+            inversions += 1
+            net = net_name(instance["pins"].get("QN", ""))
+        return order, inversions, "the trace runs past every flop of the netlist"
+
+
+# SIMULATION
+def simulate(out, netlist, models, patterns, cycles):
+    pattern_file = out / "pattern.mem"
+    observed_file = out / "observed.mem"
+    rows = []
+    for cycle in range(cycles):
+        rows.append("".join(str(patterns[chain] >> cycle & 1) for chain in reversed(range(CHAINS))))
+    pattern_file.write_text("// Generated by scripts/scan_shift.py\n" + "\n".join(rows) + "\n")
+    observed_file.unlink(missing_ok=True)
+
+    binary = out / "scan_shift.vvp"
+    compile_log = out / "compile.log"
+    command = ["iverilog", "-g2012", "-gno-specify", "-o", str(binary), "-s", "bvh_scan_shift_tb",
+               f"-Pbvh_scan_shift_tb.CYCLES={cycles}", str(models), str(netlist), str(BENCH)]
+    with open(compile_log, "w") as log:
+        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+    if result.returncode:
+        print(compile_log.read_text()[-3000:])
+        raise CheckError(f"iverilog failed, see {compile_log}")
+
+    run_log = out / "run.log"
+    with open(run_log, "w") as log:
+        result = subprocess.run(["vvp", "-n", str(binary), f"+pattern={pattern_file}",
+                                 f"+observed={observed_file}"], stdout=log, stderr=subprocess.STDOUT)
+    log_text = run_log.read_text()
+    if result.returncode or "SCAN SHIFT DONE" not in log_text or not observed_file.exists():
+        print(log_text[-3000:])
+        raise CheckError(f"the simulation did not finish, see {run_log}")
+
+    rows = [line.strip() for line in observed_file.read_text().splitlines()
+            if line.strip() and not line.startswith(("//", "@"))]
+    if len(rows) != cycles or any(len(row) != CHAINS for row in rows):
+        raise CheckError(f"{observed_file} holds {len(rows)} rows, {cycles} expected")
+    observed = {}
+    for chain in range(CHAINS):
+        column = CHAINS - 1 - chain
+        values = unknown = 0
+        for cycle, row in enumerate(rows):
+            bit = row[column].lower()
+            if bit == "1":
+                values |= 1 << cycle
+            elif bit != "0":
+                unknown |= 1 << cycle
+        observed[chain] = (values, unknown)
+    return observed
+
+
+# PATTERN
+# Each bit repeats the one before with probability 7/8, so a flop toggles in
+# about one cycle of eight. This halves the simulation time against a pattern
+# of independent bits, and hundreds of run boundaries still pass every stage.
+def random_runs(generator, cycles):
+    bits = 0
+    value = generator.getrandbits(1)
+    for cycle in range(cycles):
+        if generator.random() < 1 / 8:
+            value ^= 1
+        bits |= value << cycle
+    return bits
+
+
+# LENGTH
+# Every delay is tried against the pattern with the polarity of the trace.
+# A window of at least 256 bits, about 32 run boundaries, keeps a chance match
+# out.
+def measure(pattern, values, unknown, inverted, cycles):
+    full = (1 << cycles) - 1
+    for delay in range(cycles - 256):
+        window = full & ~((1 << delay) - 1)
+        expected = (pattern << delay) ^ (full if inverted else 0)
+        if not (((values ^ expected) | unknown) & window):
+            return delay
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Scan shift simulation of every chain of the gate-level emitter.")
+    parser.add_argument("netlist", nargs="?", default=str(ROOT / "build" / "scan_shift" / "place.v"))
+    parser.add_argument("chains", nargs="?", default=str(ROOT / "build" / "place" / "scan_chains.txt"))
+    parser.add_argument("--out", default=str(ROOT / "build" / "scan_shift" / "run"))
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+
+    netlist = Path(args.netlist).resolve()
+    chain_file = Path(args.chains).resolve()
+    out = Path(args.out).resolve()
+    if "FLOW_HOME" not in os.environ:
+        raise CheckError("FLOW_HOME is not set")
+    platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7"
+    for path in (netlist, chain_file, BENCH):
+        if not path.is_file():
+            raise CheckError(f"{path} does not exist")
+    out.mkdir(parents=True, exist_ok=True)
+
+    # NETLIST AND MODELS
+    chains = read_chains(chain_file)
+    instances, aliases = read_netlist(netlist)
+    cells = {instance["cell"] for instance in instances}
+    macros = {}
+    for instance in instances:
+        if MACRO.match(instance["cell"]):
+            widths = macros.setdefault(instance["cell"], {})
+            for pin, connection in instance["pins"].items():
+                width = connection.count(",") + 1 if connection.startswith("{") else 1
+                widths[pin] = max(widths.get(pin, 1), width)
+    functions = write_models(platform, cells, macros, out / "models.v")
+
+    failed = []
+    complete = True
+    flop_count = sum(functions[instance["cell"]] == "scan_flop" for instance in instances)
+    chained = sum(entry["length"] for entry in chains.values())
+    print(f"{netlist.name}: {len(instances)} cells, {flop_count} scan flops, {chained} of them in the chain file")
+    if chained != flop_count:
+        print(f"FAIL the netlist holds {flop_count} scan flops and the chains {chained}")
+        complete = False
+    extra = sorted(set(chains) - set(range(CHAINS)))
+    if extra:
+        print(f"FAIL the chain file lists chains beyond {CHAINS - 1}: {extra}")
+        failed.extend(extra)
+
+    # TRACE
+    connectivity = Connectivity(instances, aliases, functions)
+    faults = {chain: [] for chain in range(CHAINS)}
+    polarity = {}
+    for chain in range(CHAINS):
+        if chain not in chains:
+            faults[chain].append("missing from the chain file")
+            continue
+        order, inversions, problem = connectivity.trace(chain, flop_count)
+        if problem:
+            # Without a full trace the stitcher's rule gives the polarity,
+            # since each flop shifts in the inverse of its predecessor.
+            faults[chain].append(problem)
+            polarity[chain] = chains[chain]["length"] % 2
+            continue
+        polarity[chain] = inversions
+        listed = chains[chain]["flops"]
+        if order != listed:
+            position = next((index for index, (traced, named) in enumerate(zip(order, listed)) if traced != named),
+                            min(len(order), len(listed)))
+            faults[chain].append(f"the netlist order differs from the chain file at flop {position}")
+
+    # SHIFT
+    cycles = 2 * max([entry["length"] for entry in chains.values()] or [0]) + 128
+    generator = random.Random(args.seed)
+    patterns = [random_runs(generator, cycles) for _ in range(CHAINS)]
+    observed = simulate(out, netlist, out / "models.v", patterns, cycles)
+
+    # RESULTS
+    for chain in range(CHAINS):
+        length = chains[chain]["length"] if chain in chains else 0
+        if chain in polarity:
+            values, unknown = observed[chain]
+            measured = measure(patterns[chain], values, unknown, polarity[chain], cycles)
+            if measured != length:
+                faults[chain].append(f"measured length {'none' if measured is None else measured}")
+            late = unknown >> length
+            if late:
+                first = length + (late & -late).bit_length() - 1
+                faults[chain].append(f"{bin(late).count('1')} unknown bits at scan_out from cycle {first}")
+        sense = "inverted" if polarity.get(chain) else "true"
+        if faults[chain]:
+            failed.append(chain)
+            print(f"FAIL chain {chain} length {length} {sense}: {'; '.join(faults[chain])}")
+        else:
+            print(f"PASS chain {chain} length {length} {sense}")
+
+    if failed or not complete:
+        print(f"SCAN FAIL chains {' '.join(str(chain) for chain in failed) or 'none'}")
+        return 1
+    print(f"SCAN PASS {CHAINS} chains, {cycles} cycles")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (CheckError, OSError) as error:
+        print(f"SCAN FAIL: {error}")
+        sys.exit(1)

@@ -142,7 +142,8 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
 
 # FINAL DATABASE, EXTRACTION AND GDS
 # The GDS takes each standard cell's layout from the kit. The SRAMs have no
-# layout and stay empty cells, which sign-off reads as black boxes.
+# layout and stay empty cells, which sign-off reads as black boxes. KLayout
+# finds the LEFs from the DEF's real folder, so both paths are resolved.
 $(FINAL_DIR)/inputs.sha256: $(ROUTE_DIR)/route.odb FORCE
 	$(call stamp,flow/final.tcl flow/corners.tcl flow/reports.tcl flow/layout_image.py $(SDC) $<)
 
@@ -159,12 +160,12 @@ KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 
 $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).odb
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --output $(FINAL_DIR)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(FINAL_DIR)
-	GDS_ALLOW_EMPTY='fakeram7_.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(FINAL_DIR)/$(TOP).def \
+	    --output $(FINAL_DIR)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $$(realpath $(FINAL_DIR))
+	GDS_ALLOW_EMPTY='fakeram7_.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$$(realpath $(FINAL_DIR)/$(TOP).def) \
 	    -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FINAL_DIR)/klayout.lyt \
 	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FINAL_DIR)/gds.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
-	klayout -b -rd def_path=$(FINAL_DIR)/$(TOP).def -rd png_path=$(FINAL_DIR)/$(TOP).png \
+	klayout -b -rd def_path=$(FINAL_DIR)/picture.def -rd png_path=$(FINAL_DIR)/$(TOP).png \
 	    -r flow/layout_image.py > $(FINAL_DIR)/layout_image.log 2>&1
 
 # FLOORPLAN CHECK

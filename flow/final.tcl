@@ -38,10 +38,16 @@ report_power -scene fast > $out_dir/power_ff.rpt
 set block [ord::get_db_block]
 set wire_length 0
 foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-        set wire_length [expr {$wire_length + [$net getWireLength]}]
+    set wire [$net getWire]
+    if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
+        set wire_length [expr {$wire_length + [$wire getLength]}]
     }
 }
 set routing [open $out_dir/routing_summary.txt w]
 puts $routing [format "wire_length_um %.0f" [expr {$wire_length / double([$block getDbUnitsPerMicron])}]]
 close $routing
+
+# PICTURE
+# The layout picture is drawn from a copy of the DEF without the fillers.
+remove_fillers
+write_def $out_dir/picture.def

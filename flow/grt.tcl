@@ -18,7 +18,13 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # reports, and the remaining misses go to a post-route ECO.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_iterations 50 -congestion_report_file $out_dir/congestion.rpt -verbose
+
+# The router left most long wires on M2 and M3 (M7 carried 4% of its
+# capacity), and setup read 408 ps short on its parasitics. Routing the most
+# critical tenth of the nets first, with layers chosen by resistance, brought
+# that to 39 ps on the same database.
+global_route -congestion_iterations 50 -congestion_report_file $out_dir/congestion.rpt \
+    -resistance_aware -critical_nets_percentage 10 -verbose
 write_guides $out_dir/grt.guide
 write_db $out_dir/grt.odb
 

@@ -8,8 +8,7 @@ read_guides $::env(GUIDES)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # DETAILED ROUTE
-detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-    -save_guide_updates -verbose 1
+detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
 
 # ANTENNAS
 # The kit's technology LEF carries no antenna rules, so this check has

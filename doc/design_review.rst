@@ -105,7 +105,7 @@ Findings
        chains that each stay in one domain
      - minor
      - 15 balanced chains on ``clk`` and one on ``cfg_clk``
-     - Scan shift simulation (``scripts/scan_shift``)
+     - Scan shift simulation (``scripts/scan_shift.py``, ``make scan-shift``)
    * - R13
      - In R0 the pins of both macros of a pair face west, so one of them
        turns its back on the channel

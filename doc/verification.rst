@@ -336,6 +336,29 @@ Where the documents leave a choice, the bench takes the reading below.
 * Node indices are not wrapped past 2^24 in any run. First indices lie between
   0x100000 and 0xD00000.
 
+Scan shift
+----------
+
+``scripts/scan_shift.py`` shifts every chain of a gate-level netlist in
+Icarus, with the kit's cell models.
+It traces each chain from ``scan_in`` to ``scan_out`` through the netlist,
+which gives the flop order and the inversion (one for each scan flop, whose
+only output is QN, and one for each inverter on the way), and checks the
+order against the chain list that the stitcher wrote.
+One simulation then holds ``test_mode`` and ``scan_en`` at 1 and the resets
+inactive, runs both clocks at 10 ns and shifts 3,414 pseudo-random bits into
+all 16 chains at once.
+A chain passes when its output equals its input delayed by exactly the
+chain's length and inverted as traced, with no unknown value once the chain
+is full.
+
+``make scan-shift`` runs it on the final netlist in ``make signoff``.
+``make scan-shift-fault`` ties the scan input of the middle flop of chain 5 to
+0 in a copy of the placed netlist and requires the check to fail on chain 5
+alone; it did so on the placement of run 007 (``FAIL chain 5 length 1643
+inverted: the trace after flop 820 ... reaches 0 scan inputs``).
+A run takes about 9 minutes at 25,000 flops.
+
 Not covered
 -----------
 

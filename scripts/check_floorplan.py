@@ -384,8 +384,9 @@ def check_layers(design, flow_dir, failures):
     failures.check(settings, f"no set_routing_layers in {flow_dir}")
     for script, line in settings:
         for kind in ("-signal", "-clock"):
-            match = re.search(kind + r"\s+(\S+)", line)
-            failures.check(match and match.group(1) == "M2-M7", f"{script}: {line} does not keep {kind} on M2-M7")
+            match = re.search(kind + r"\s+M(\d+)-M(\d+)\b", line)
+            inside = match and 2 <= int(match.group(1)) <= int(match.group(2)) <= 7
+            failures.check(inside, f"{script}: {line} does not keep {kind} within M2-M7")
     high = [layer for layer, box in design.net_wires if layer not in SIGNAL_LAYERS and not layer.startswith("V")]
     failures.check(not high, f"{len(high)} signal wires outside M2 to M7, on {sorted(set(high))}")
 

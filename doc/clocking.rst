@@ -252,3 +252,54 @@ The sign-off bar for ASAP7 is 5% of the period or 30 ps.
 At 1.176 ns the 30 ps figure is the tighter one, and we hold both clocks to it.
 A link input register clocked 30 ps after the mean needs 38 ps more than the flop's
 hold time on the path from its pin, because the minimum input delay is 0.
+
+Clock tree as built
+-------------------
+
+``flow/cts.tcl`` builds one tree for each clock root and clock-gate output,
+315 in all, with LVT buffers from BUFx4 to BUFx12 and clock wires estimated on
+M5.
+The tree builder puts the ungated registers of ``clk`` on a register tree of
+their own (``clk_regs``, 6,829 sinks) and balances it against the gated
+branches with a chain of delay buffers near the root.
+
+The SRAM clock pins come off their net before the build.
+Afterwards each joins a leaf net of the register tree within 50 um of its
+pin, the one whose mean arrival at SS is closest to the mean arrival at the
+registers that drive the macro's inputs.
+On a tree of its own the builder would clock the macros well before those
+registers, and the nearest leaf alone put the FIFO macros 155 ps late (run
+005).
+
+Run 007 measured on its placement parasitics after the tree, and on its
+global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - Run 007
+   * - Mean register arrival of ``clk`` at SS / FF
+     - 300 ps at SS
+     - 521 ps / 319 ps
+   * - Port registers of ``clk``, furthest from the mean, SS / FF
+     - 30 ps
+     - 77 ps / 56 ps
+   * - Port registers of ``cfg_clk``, furthest from the mean, SS / FF
+     - 30 ps
+     - 2.8 ps / 2.9 ps
+   * - Hold buffers inserted after the tree
+     - none planned
+     - 1,780
+
+The insertion delay is almost twice the budget, because every gated register
+sits below its gate's own tree of four or five levels and the register tree
+is delayed to match.
+On the placement parasitics of the routed database, 125 port registers of
+``clk`` lie more than 30 ps from the mean at SS.
+Nearly all are AXI writer registers near the east edge (up to 83 ps late,
+behind ``axi_awready``, ``axi_awaddr`` and ``axi_bvalid``), and a few are ingest
+registers behind ``bn_valid`` (36 ps late).
+Their leaves are the latest of the tree, and we have not yet traced why.
+Both misses stand in ``signoff/pending`` with the sign-off figures.

@@ -46,3 +46,21 @@ the stage says otherwise.
      - 112
      - not run
      - 15,525 after the scan swap, 15,840 macros
+   * - 005-clock-tree-trials
+     - 8057116, with its cts.tcl edited in copies
+     - clock tree and repair
+     - -0.011
+     - -0.124
+     - -0.074 at FF
+     - not run
+     - not run
+     - 17,263 cells, 15,840 macros
+   * - 006-global-route-layers
+     - f52fdc5
+     - global route
+     - -0.039 (route parasitics)
+     - -0.936
+     - -0.054 at FF
+     - 0
+     - not run
+     - as run 005

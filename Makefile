@@ -259,11 +259,13 @@ scan-shift-fault: $(SCAN_DIR)/place.v
 # targets that the command does not measure. Every one runs even when an
 # earlier one fails.
 SIGNOFF_OUT := $(BUILD)/signoff/bvh
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff own-checks
 signoff: final
 	status=0; \
-	signoff run signoff/bvh.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff_bvh.log 2>&1 || status=1; \
+	signoff run signoff/bvh.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(BUILD)/signoff_bvh.log 2>&1 || status=1; \
 	tail -60 $(BUILD)/signoff_bvh.log; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

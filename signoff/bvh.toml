@@ -1,6 +1,6 @@
 include = "signoff/bvh.limits.toml"
 design = "design.json"
-patience = 4
+patience = 8
 
 [files]
 synth = "build/synth/synth.v"

@@ -276,7 +276,7 @@ own-checks: final
 	$(MAKE) xcheck || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DIR)/$(TOP).def $(CHECK_ARGS) || status=1; \
 	$(PYTHON) scripts/check_vt.py --def $(FINAL_DIR)/$(TOP).def || status=1; \
-	cat $(FINAL_DIR)/timing_summary.txt; \
+	$(PYTHON) scripts/check_clock_arrival.py $(FINAL_DIR)/timing_summary.txt || status=1; \
 	exit $$status
 
 # The Vt check must fail on a copy of the placed DEF in which every LVT cell

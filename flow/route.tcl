@@ -8,11 +8,10 @@ read_guides $::env(GUIDES)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # DETAILED ROUTE
-# This pass stops after the router's first round. At 105,000 nets that round
-# took 55 minutes and left 38,804 violations, and the next ran at 40 minutes a
-# round with 4 GB of memory to spare. What is left goes to the sign-off's
-# routing and DRC reports.
-detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 1 -verbose 1
+# At 105,000 nets the first round takes 67 minutes and 42 GB and leaves
+# 38,804 violations, most of them on M2 (run 007). Limiting the rounds with
+# -droute_end_iter 1 still ran a second round, so the router runs unlimited.
+detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
 
 # ANTENNAS
 # The kit's technology LEF carries no antenna rules, so this check has

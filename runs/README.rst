@@ -64,3 +64,12 @@ the stage says otherwise.
      - 0
      - not run
      - as run 005
+   * - 007-first-full-pass
+     - b983fa3 to 3a47fbe
+     - first detailed-routing round (not finished)
+     - -0.049 (route parasitics)
+     - -1.786
+     - -0.047 at FF
+     - 0
+     - 38,804 router violations after round one
+     - 17,316 cells, 15,840 macros

@@ -17,7 +17,9 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # no progress in 20 minutes at this size, so this stage only routes and
 # reports, and the remaining misses go to a post-route ECO.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.7
+set_global_routing_layer_adjustment M3 0.5
+set_global_routing_layer_adjustment M4-M7 0.15
 
 # The router left most long wires on M2 and M3 (M7 carried 4% of its
 # capacity), and setup read 408 ps short on its parasitics. Routing the most

@@ -8,10 +8,11 @@ read_guides $::env(GUIDES)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # DETAILED ROUTE
-# At 105,000 nets the first round takes 67 minutes and 42 GB and leaves
-# 38,804 violations, most of them on M2 (run 007). Limiting the rounds with
-# -droute_end_iter 1 still ran a second round, so the router runs unlimited.
-detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
+# With M2 at a global-route adjustment of 0.25, the first round took 67
+# minutes and 42 GB and left 38,804 violations, most of them on M2 (run 007).
+# The global route now leaves M2 to the pins (run 008). The router writes its
+# violations after every round, so that a long run can be read as it goes.
+detailed_route -output_drc $out_dir/route_drc.rpt -drc_report_iter_step 1 -verbose 1
 
 # ANTENNAS
 # The kit's technology LEF carries no antenna rules, so this check has

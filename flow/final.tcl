@@ -35,17 +35,8 @@ report_power -scene slow > $out_dir/power_ss.rpt
 report_power -scene fast > $out_dir/power_ff.rpt
 
 # ROUTING
-set block [ord::get_db_block]
-set wire_length 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
-        set wire_length [expr {$wire_length + [$wire getLength]}]
-    }
-}
-set routing [open $out_dir/routing_summary.txt w]
-puts $routing [format "wire_length_um %.0f" [expr {$wire_length / double([$block getDbUnitsPerMicron])}]]
-close $routing
+# Wire length by layer, from the detailed route.
+tee -file $out_dir/routing_summary.txt -quiet {report_wire_length -net * -detailed_route -summary}
 
 # PICTURE
 # The layout picture is drawn from a copy of the DEF without the fillers.

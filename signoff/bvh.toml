@@ -95,3 +95,51 @@ driver = "BUFx8_ASAP7_75t_R"
 [[timing.port]]
 name = "cfg_clk"
 driver = "BUFx8_ASAP7_75t_R"
+
+# CLOCK-DOMAIN CROSSINGS
+# The schemes of doc/clocking.rst, "Crossings".
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+reason = "each raw reset is asserted asynchronously and released through a two-stage reset synchronizer in the domain that it resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_enable", "g_status_sync[*].u_request_sync.data", "g_status_sync[*].u_acknowledge_sync.data"]
+reason = "the enable level and the status request and acknowledge levels each cross through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["node_base", "first_index"]
+reason = "written only while enable is 0; the core loads them on config_load, at least two clk edges after the enable synchronizer's first stage takes the new level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["nodes_snapshot", "status_snapshot"]
+reason = "the core's snapshot holds still from its acknowledge until the next request; the ring loads its copy when the synchronized acknowledge equals its request"
+
+# CONSTANT OUTPUTS AND UNREAD INPUTS
+[[allow]]
+what = "constant_output"
+names = ["axi_awid", "axi_awsize", "axi_awburst", "axi_awlock", "axi_awcache", "axi_awprot", "axi_awqos"]
+reason = "fixed write attributes (doc/interface.rst): ID 0, size 6 (64 bytes), INCR bursts, lock 0, cache 0011, prot 000, QoS 0"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]"]
+reason = "every write starts on a 64-byte line, so address bits 5:0 are 0 (doc/interface.rst)"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awlen[1]", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
+reason = "a burst is two beats, or one for a half node at a 4 KB boundary, so AWLEN is 1 or 0 (doc/interface.rst)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid"]
+reason = "the response ID is ignored: every write uses ID 0 (doc/interface.rst)"
+
+[[allow]]
+what = "unread_input"
+names = ["bn_data[232]", "bn_data[233]", "bn_data[234]", "bn_data[235]", "bn_data[236]", "bn_data[237]", "bn_data[238]", "bn_data[239]", "bn_data[240]", "bn_data[241]", "bn_data[242]", "bn_data[243]", "bn_data[244]", "bn_data[245]", "bn_data[246]", "bn_data[247]", "bn_data[248]", "bn_data[249]", "bn_data[250]", "bn_data[251]", "bn_data[252]", "bn_data[253]", "bn_data[254]", "bn_data[255]"]
+reason = "the link carries zero in record bits 255:232 and the emitter ignores them; the node buffer stores the surface area there (doc/specification.rst)"

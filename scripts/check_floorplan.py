@@ -140,6 +140,13 @@ def routed_shapes(words):
         elif word == "+":
             layer = None
             index += 1
+        elif word == "RECT" and layer and previous is not None and words[index + 1] == "(":
+            # A patch, given by two corners relative to the last point.
+            close = words.index(")", index + 1)
+            low_x, low_y, high_x, high_y = (int(text) for text in words[index + 2:close])
+            shapes.append((layer, (previous[0] + low_x, previous[1] + low_y,
+                                   previous[0] + high_x, previous[1] + high_y)))
+            index = close + 1
         elif word == "(" and layer:
             close = words.index(")", index)
             point = [last[axis] if text == "*" else int(text) for axis, text in enumerate(words[index + 1:index + 3])]
@@ -387,8 +394,18 @@ def check_layers(design, flow_dir, failures):
             match = re.search(kind + r"\s+M(\d+)-M(\d+)\b", line)
             inside = match and 2 <= int(match.group(1)) <= int(match.group(2)) <= 7
             failures.check(inside, f"{script}: {line} does not keep {kind} within M2-M7")
-    high = [layer for layer, box in design.net_wires if layer not in SIGNAL_LAYERS and not layer.startswith("V")]
-    failures.check(not high, f"{len(high)} signal wires outside M2 to M7, on {sorted(set(high))}")
+    # The router keeps to the layers above; M1 carries only the pins' vias and
+    # patches, which the specification allows (signals on M1 to M7).
+    high = [layer for layer, box in design.net_wires if not allowed_wire(layer)]
+    failures.check(not high, f"{len(high)} signal wires or vias outside M1 to M7, on {sorted(set(high))}")
+
+
+def allowed_wire(layer):
+    """A signal wire on M1 to M7, or a via between two of those layers."""
+    if layer.startswith("via "):
+        match = re.match(r"^VIA([1-7])([1-7])(_|$)", layer[4:])
+        return bool(match)
+    return layer in ["M1"] + SIGNAL_LAYERS
 
 
 def check_chains(design, expected_chains, failures):

@@ -271,8 +271,8 @@ On a tree of its own the builder would clock the macros well before those
 registers, and the nearest leaf alone put the FIFO macros 155 ps late (run
 005).
 
-Run 007 measured on its placement parasitics after the tree, and on its
-global-route parasitics:
+Run 007 measured on its global-route parasitics, and run 008 on the
+extracted layout of the same tree:
 
 .. list-table::
    :header-rows: 1
@@ -280,18 +280,28 @@ global-route parasitics:
    * - Figure
      - Budget
      - Run 007
+     - Run 008
    * - Mean register arrival of ``clk`` at SS / FF
      - 300 ps at SS
      - 521 ps / 319 ps
+     - 501 ps / 309 ps
    * - Port registers of ``clk``, furthest from the mean, SS / FF
      - 30 ps
      - 77 ps / 56 ps
+     - 89 ps / 65 ps
    * - Port registers of ``cfg_clk``, furthest from the mean, SS / FF
      - 30 ps
      - 2.8 ps / 2.9 ps
+     - 2.8 ps / 2.6 ps
    * - Hold buffers inserted after the tree
      - none planned
      - 1,780
+     - 1,780
+
+The delay chain at the root of the register tree is seven BUFx12 cells
+(``delaybuf_55_clk`` to ``delaybuf_61_clk``), about 190 ps at SS in run 008,
+nearly all of the 201 ps by which the mean exceeds its budget, spent on the
+balance against the gated branches.
 
 The insertion delay is almost twice the budget, because every gated register
 sits below its gate's own tree of four or five levels and the register tree

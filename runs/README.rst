@@ -73,3 +73,13 @@ the stage says otherwise.
      - 0
      - 38,804 router violations after round one
      - 17,316 cells, 15,840 macros
+   * - 008-routing-to-sign-off
+     - 9adb34b to c29fba0
+     - one detailed-routing round, final database, GDS, full sign-off
+       (SIGNOFF FAIL)
+     - -0.057 (extracted)
+     - -6.27
+     - -0.062 at FF (extracted)
+     - 0
+     - 28,724 router violations after one round; 19 DRC rules, 692 shorts
+     - 17,316 cells, 15,840 macros

@@ -9,47 +9,46 @@ port.
 The block is one flat hard macro in ASAP7 with seven SRAM macros, built for
 850 MHz (1.176 ns) at SS (0.63 V, 100 C) with hold at FF.
 
-![Design after global routing, run 007](doc/images/bvh_clock_tree.png)
+![Routed design, run 008](doc/images/bvh_layout.png)
 
-The picture is the globally routed database of run 007, cells coloured by
-unit: the node-buffer macros along the north edge with the monitor keep-out
+The picture is drawn by `flow/layout_image.py` from the final DEF of run 008
+without fill, cells coloured by unit (wires are not drawn; the placement is
+that of run 007): the node-buffer macros along the north edge with the monitor keep-out
 (red) between the pairs, the FIFO macros on the south edge, the ingest in the
-west, the contexts in the band under the node buffer and the AXI writer in the
-east.
+west, the contexts and the collapse unit in the band under the node buffer and
+the AXI writer in the east.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, setup | 1.176 ns, WNS >= 0 | -0.049 ns, TNS -1.79 ns on global-route parasitics; not extracted yet | 007, f52fdc5 |
-| Hold at FF | >= 0 | -0.047 ns, TNS -5.72 ns on global-route parasitics | 007, f52fdc5 |
+| Core clock at SS, setup | 1.176 ns, WNS >= 0 | -0.057 ns, TNS -6.27 ns (sign-off, extracted) | 008, e167c0c |
+| Hold at FF | >= 0 | -0.062 ns, TNS -10.99 ns (sign-off, extracted) | 008, e167c0c |
 | Node interval | max(8, 36 / CONTEXTS) = 12 cycles | 6.917 (workload), 10.452 (full nodes) | bench, b9e2776 |
 | Contexts | 3 to 5 | 3 | 001 |
-| Placed cells | about 50,000 (estimate) | 104,339 after the clock tree and hold repair (taps and macros aside) | 007, c18f804 |
+| Placed cells | about 50,000 (estimate) | 104,339 after the clock tree and hold repair (taps, fill and macros aside) | 008, e167c0c |
 | Utilization at the floorplan | 54% | 54.0% | 007, b983fa3 |
 | Outline | 2:1, long side east-west | 343.98 x 171.99 um die | 007, b983fa3 |
-| Keep-out | 24 x 24 um at 40% / 60% | checked by scripts/check_floorplan.py on the CI placement | CI, 5b644f4 |
-| SLVT share | at most 25% of cells | 0.3% after the clock tree | 007, c18f804 |
-| RVT share after recovery | at least 30% of cells | 36.0% after the clock tree, before any recovery; ECO not built | 007, c18f804 |
-| Clock arrival (own budget) | mean 300 ps at SS, port registers within 30 ps | 520.7 ps, 77.3 ps (global-route parasitics) | 007, f52fdc5 |
-| Routing and DRC | no violation | 38,804 router violations after the first round; not finished | 007, 3a47fbe |
-| Static IR drop | 3% per rail | 2.30% VDD, placement estimate with default activity | 004 |
+| Keep-out | 24 x 24 um at 40% / 60% | checked by scripts/check_floorplan.py on the final DEF | 008, e167c0c |
+| SLVT share | at most 25% of cells | 0.3% | 008, e167c0c |
+| RVT share after recovery | at least 30% of cells | 36.0% before any recovery; leakage ECO not built | 008, e167c0c |
+| Clock arrival (own budget) | mean 300 ps at SS, port registers within 30 ps | 500.9 ps, 89.4 ps (extracted) | 008, e167c0c |
+| Routing and DRC | no violation | 28,724 router violations after the first round; 19 DRC rules fail, 692 shorts | 008, e167c0c |
+| Static IR drop | 3% per rail | not judged: sign-off's power run could not read its parasitics; 2.30% VDD placement estimate | 008, 004 |
 | Line and branch coverage | 90% | 99.8% of lines, 99.3% of branches | CI, f52fdc5 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | CI, f52fdc5 |
-| Leakage at FF, before and after recovery | reported | not built | |
+| Leakage at FF, before and after recovery | reported | 0.94 mW before recovery (0.90 mW of it the SRAMs' typical view), default activity; no recovery yet | 008, e167c0c |
 
 The design is not signed off.
-The flow scripts now cover synthesis, the clock tree, repair at SS and FF,
-global and detailed routing, fill, the final database and the GDS, and
-`make signoff` runs the sign-off command and the project's own checks on the
-result.
-The fill, final and GDS steps have been tried only on an unrouted copy of the
-database.
-Run 007, from a clean clone, stopped in detailed routing: the first round took
-67 minutes and left 38,804 violations, most of them on M2, so no final
-database, GDS or sign-off verdict exists yet.
-Every check that needs them is listed in `signoff/pending` with the best
-figure so far.
+Run 008 took the level from a clean clone to GDS and a full sign-off verdict
+in both modes, `func` and `shift`, at SS, TT and FF: SIGNOFF FAIL, with every
+miss listed in `signoff/pending`.
+Detailed routing stops after its first round (46 minutes, 28,724 violations
+left), so routing, DRC and LVS fail, and the routed timing is not yet
+repaired.
+Power and IR drop were not judged: the flops that drive the AXI output ports
+carry the ports' names, so the SPEF nodes of those ports' nets read as pins of
+the flops (run 008).
 Figures that rest on the SRAMs' typical-only Liberty (every path through a
 macro) are estimates.
 
@@ -73,8 +72,10 @@ OpenROAD-flow-scripts' ASAP7 platform at `$FLOW_HOME/platforms/asap7`.
 | `python3 model/gen_cases.py` | regenerates the test cases under `tests/cases/` |
 
 `.ci/run` calls `make ci`.
-`make signoff` takes hours: in run 007 placement took 75 minutes and each
-detailed-routing round 40 to 67 minutes, with 42 GB of memory at its peak.
+`make signoff` takes hours: in runs 007 and 008 placement took 75 minutes, the
+clock tree 25, global route 15, the one detailed-routing round 55 with 42 GB
+of memory at its peak, the final stage and GDS 9, and the sign-off command
+over an hour.
 CI took 33 minutes on commit 0a379a1 on 15 cores, over the 20-minute aim.
 On f52fdc5 and 5b644f4 its checks took 32 and 8 minutes with fewer threads,
 beside the flow runs.

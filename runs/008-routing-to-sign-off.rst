@@ -227,3 +227,24 @@ Next
   gated branches another way, toward the 300 ps budget.
 * A post-route repair stage for setup and hold on the routed database.
 * Trace the ``rtl`` differences in ``u_ingest.u_surface_area``.
+
+Own checks
+----------
+
+``make own-checks`` ran after the sign-off command on the same layout:
+
+* Scan shift through all 16 chains of the final netlist passed (3,414
+  cycles; chains of 1,642 or 1,643 flops on ``clk`` and 327 on ``cfg_clk``).
+* The four-state reset simulation passed (1,999 cycles after reset with no
+  unknown control output).
+* The Vt mix passed: RVT 36.0%, LVT 63.7%, SLVT 0.3%.
+* The clock arrival check failed: mean arrival of ``clk`` 500.9 ps at SS
+  against 300 ps, port registers up to 89.4 ps from it at SS and 64.6 ps at
+  FF against 30 ps.
+* The floorplan check failed, at first on its own reading of the routed DEF:
+  it took each ``RECT`` patch for a via and a point (59,162 wires in the
+  keep-out) and each via for a layer outside M2 to M7.
+  Commit 4b2e814 reads patches and vias as they are and allows M1, as the
+  specification puts signals on M1 to M7; on the same DEF it then finds 57
+  wire and via shapes in the keep-out, up to 9.9 um deep, which the router's
+  first round left, and passes everything else.

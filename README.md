@@ -29,20 +29,28 @@ the AXI writer in the east.
 | Placed cells | about 50,000 (estimate) | 104,339 after the clock tree and hold repair (taps, fill and macros aside) | 008, e167c0c |
 | Utilization at the floorplan | 54% | 54.0% | 007, b983fa3 |
 | Outline | 2:1, long side east-west | 343.98 x 171.99 um die | 007, b983fa3 |
-| Keep-out | 24 x 24 um at 40% / 60% | checked by scripts/check_floorplan.py on the final DEF | 008, e167c0c |
+| Keep-out | 24 x 24 um at 40% / 60%, all layers | no cell or supply shape inside; 57 signal wire and via shapes, up to 9.9 um deep (scripts/check_floorplan.py on the final DEF) | 008, 4b2e814 |
 | SLVT share | at most 25% of cells | 0.3% | 008, e167c0c |
 | RVT share after recovery | at least 30% of cells | 36.0% before any recovery; leakage ECO not built | 008, e167c0c |
 | Clock arrival (own budget) | mean 300 ps at SS, port registers within 30 ps | 500.9 ps, 89.4 ps (extracted) | 008, e167c0c |
-| Routing and DRC | no violation | 28,724 router violations after the first round; 19 DRC rules fail, 692 shorts | 008, e167c0c |
+| Routing and DRC | no violation | 28,724 router violations after one round; sign-off: 18,166 router violations, 2,049 shorts, no open net; 1,338 DRC markers of 19 rules in 126 of 630 windows; LVS 692 shorts | 008, e167c0c |
 | Static IR drop | 3% per rail | not judged: sign-off's power run could not read its parasitics; 2.30% VDD placement estimate | 008, 004 |
-| Line and branch coverage | 90% | 99.8% of lines, 99.3% of branches | CI, f52fdc5 |
+| Line and branch coverage | 90% | 99.8% of lines, 99.3% of branches (passes in run 008 and CI) | CI, f52fdc5 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | CI, f52fdc5 |
 | Leakage at FF, before and after recovery | reported | 0.94 mW before recovery (0.90 mW of it the SRAMs' typical view), default activity; no recovery yet | 008, e167c0c |
 
 The design is not signed off.
 Run 008 took the level from a clean clone to GDS and a full sign-off verdict
-in both modes, `func` and `shift`, at SS, TT and FF: SIGNOFF FAIL, with every
-miss listed in `signoff/pending`.
+in both modes, `func` and `shift`, at SS, TT and FF: SIGNOFF FAIL.
+Its misses are listed in `signoff/pending` with their figures; the other
+failures were pending rows under which nothing failed any more, and the
+structure and crossing entries that the run asked for, which since pass
+(`signoff run --only structure,crossings` on the same layout).
+With the renewed list a new run of that layout is expected to read SIGNOFF
+OPEN; that run has not been made.
+Of the project's own checks, scan shift through all 16 chains of the final
+netlist, the four-state reset simulation and the Vt mix pass; the clock
+arrival and the keep-out (57 wire shapes left by the router) fail.
 Detailed routing stops after its first round (46 minutes, 28,724 violations
 left), so routing, DRC and LVS fail, and the routed timing is not yet
 repaired.
@@ -73,12 +81,11 @@ OpenROAD-flow-scripts' ASAP7 platform at `$FLOW_HOME/platforms/asap7`.
 
 `.ci/run` calls `make ci`.
 `make signoff` takes hours: in runs 007 and 008 placement took 75 minutes, the
-clock tree 25, global route 15, the one detailed-routing round 55 with 42 GB
-of memory at its peak, the final stage and GDS 9, and the sign-off command
-over an hour.
-CI took 33 minutes on commit 0a379a1 on 15 cores, over the 20-minute aim.
-On f52fdc5 and 5b644f4 its checks took 32 and 8 minutes with fewer threads,
-beside the flow runs.
+clock tree 25, global route 15, detailed routing 55 (one round, 42 GB of
+memory at its peak), the final stage and GDS 9, and the sign-off command 96
+with 12 jobs (its router check ran alone for the last 29).
+CI took 33 minutes on commit 0a379a1 on 15 cores, over the 20-minute aim, and
+32 on c29fba0 beside the sign-off run of run 008.
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Documents

@@ -168,6 +168,17 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).odb
 	klayout -b -rd def_path=$(FINAL_DIR)/picture.def -rd png_path=$(FINAL_DIR)/$(TOP).png \
 	    -r flow/layout_image.py > $(FINAL_DIR)/layout_image.log 2>&1
 
+# STATIC IR DROP ESTIMATE
+# The flow's own drop estimate on the final layout, beside sign-off's.
+IR_DIR := $(BUILD)/ir
+
+.PHONY: ir
+ir: $(FINAL_DIR)/$(TOP).odb
+	@mkdir -p $(IR_DIR)
+	STAGE_DIR=$(IR_DIR) DATABASE=$(FINAL_DIR)/$(TOP).odb SPEF=$(FINAL_DIR)/$(TOP).spef SDC=$(SDC) \
+	    $(OPENROAD) flow/ir.tcl > $(IR_DIR)/ir.log 2>&1 || { tail -20 $(IR_DIR)/ir.log; exit 1; }
+	grep -A9 "IR report" $(IR_DIR)/ir.log | grep -v "^--"
+
 # FLOORPLAN CHECK
 CHECK_ARGS := --floorplan-def $(FLOORPLAN_DIR)/floorplan.def --flow flow --scan-chains 16
 

@@ -202,11 +202,37 @@ DRC rules that fail (the deck sampled 126 of the die's 630 windows)::
     M5.AUX.3 4  M5.S.2 46   M6.AUX.3 60     M6.S.1 34     M6.S.2 42
     M7.AUX.3 22 M7.S.2 8    and 7 more rules
 
+Static IR drop, the flow's own estimate
+--------------------------------------
+
+With sign-off's ir check stopped, ``make ir`` (commit 6b46a99) ran
+``analyze_power_grid`` at SS on the final layout, with default activity, the
+flow's SPEF (missing the 591 port nets' internal nodes) and the macro powers
+of the specification::
+
+    Net              : VDD
+    Total power      : 1.34e-01 W
+    Average IR drop  : 2.21e-03 V
+    Worstcase IR drop: 6.00e-02 V
+    Percentage drop  : 9.52 %
+
+    Net              : VSS
+    Worstcase IR drop: 8.95e-03 V
+    Percentage drop  : 1.42 %
+
+All 310 of the 879,965 VDD nodes that drop more than 3% lie in one row, at
+y = 49.95 um and x = 255 to 320 um, just north of the FIFO macros
+``u_fifo_1`` and ``u_fifo_2``; the average drop is 0.35%.
+That row's rail reaches the grid's upper straps poorly over the macros, which
+the placement estimate of run 004 (2.30%) did not show.
+This is an estimate beside the sign-off check, not a sign-off figure.
+
 What went unchecked
 -------------------
 
 * Power and static IR drop: sign-off's power run stopped on the parasitics,
-  so no workload power and no drop were judged.
+  so no workload power and no drop were judged; only the flow's own
+  estimate above ran.
 * The DRC deck ran on 126 of the 630 windows of the die, as the command
   samples them; the other windows were not checked.
 * The ``rtl`` check's 107 disproved registers were not traced to a cause.
@@ -226,6 +252,8 @@ Next
 * Take the seven delay buffers off the register tree's root by balancing the
   gated branches another way, toward the 300 ps budget.
 * A post-route repair stage for setup and hold on the routed database.
+* Mend the supply of the row north of the FIFO macros (9.52% VDD drop in
+  the flow's estimate).
 * Trace the ``rtl`` differences in ``u_ingest.u_surface_area``.
 
 Own checks

@@ -34,7 +34,7 @@ the AXI writer in the east.
 | RVT share after recovery | at least 30% of cells | 36.0% before any recovery; leakage ECO not built | 008, e167c0c |
 | Clock arrival (own budget) | mean 300 ps at SS, port registers within 30 ps | 500.9 ps, 89.4 ps (extracted) | 008, e167c0c |
 | Routing and DRC | no violation | 28,724 router violations after one round; sign-off: 18,166 router violations, 2,049 shorts, no open net; 1,338 DRC markers of 19 rules in 126 of 630 windows; LVS 692 shorts | 008, e167c0c |
-| Static IR drop | 3% per rail | not judged: sign-off's power run could not read its parasitics; 2.30% VDD placement estimate | 008, 004 |
+| Static IR drop | 3% per rail | not judged by sign-off, whose power run could not read its parasitics; the flow's own estimate (`make ir`, default activity) reads VDD 9.52% in one row north of the FIFO macros, VSS 1.42% | 008, 6b46a99 |
 | Line and branch coverage | 90% | 99.8% of lines, 99.3% of branches (passes in run 008 and CI) | CI, f52fdc5 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | CI, f52fdc5 |
 | Leakage at FF, before and after recovery | reported | 0.94 mW before recovery (0.90 mW of it the SRAMs' typical view), default activity; no recovery yet | 008, e167c0c |
@@ -76,6 +76,7 @@ OpenROAD-flow-scripts' ASAP7 platform at `$FLOW_HOME/platforms/asap7`.
 | `make ci` | the test command: model self-test, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement (without timing-driven placement), the floorplan check and `signoff run --early` on the placed database |
 | `make signoff` | the whole flow from synthesis to GDS, then `signoff run signoff/bvh.toml` in both modes (`func`, `shift`) at SS and FF, then the project's own checks: scan shift through every chain, the four-state reset simulation, the floorplan check, the Vt mix and the clock arrival at the port registers on the final layout |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `final` | the flow stage by stage, each with its database under `build/`; a stage reruns only when the content of one of its inputs changes |
+| `make ir` | the flow's own static IR drop estimate on the final layout, at SS with default activity |
 | `make scan-shift-fault`, `check-floorplan-fault`, `check-vt-fault`, `xcheck-fault` | each own check on a broken copy of its input, which it must fail |
 | `python3 model/gen_cases.py` | regenerates the test cases under `tests/cases/` |
 
@@ -84,8 +85,8 @@ OpenROAD-flow-scripts' ASAP7 platform at `$FLOW_HOME/platforms/asap7`.
 clock tree 25, global route 15, detailed routing 55 (one round, 42 GB of
 memory at its peak), the final stage and GDS 9, and the sign-off command 96
 with 12 jobs (its router check ran alone for the last 29).
-CI took 33 minutes on commit 0a379a1 on 15 cores, over the 20-minute aim, and
-32 on c29fba0 beside the sign-off run of run 008.
+CI took 33 minutes on commit 0a379a1 on 15 cores, over the 20-minute aim, 32
+on c29fba0 beside the sign-off run of run 008, and 28 on 45ea8a2.
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Documents

@@ -4,9 +4,14 @@ Run 008: global-route layers for detailed routing, and the first sign-off
 The run continued run 007 in the same clean clone under /var/cache.
 Synthesis, floorplan, grid, placement and clock tree were not redone: their
 input stamps still matched at commit 9adb34b.
-Global route, detailed route, the final stage, the GDS and ``make signoff``
-ran at commits 9adb34b to 2d40bdd, with 6 threads for the global route and 12
-for the rest.
+The global route is the trial copy described below, byte for byte the
+``flow/grt.tcl`` of commit 9adb34b, run on the clone's tree database with 6
+threads; its database, guides and reports were moved into the clone's
+``build/grt`` and the stage's input stamp written for 9adb34b, so that make
+did not route again.
+Detailed routing ran at 2d40bdd, the final stage, GDS and ``make signoff``
+at e167c0c, and ``make ir`` at 6b46a99, each with 12 threads (3 for the
+drop estimate).
 
 Global-route layer adjustments
 ------------------------------
@@ -83,10 +88,9 @@ router repeats itself at a fixed thread count), then fill with 768,569
 filler cells.
 The router's report lists 28,724 violations after its post-processing.
 They crowd the middle band of the die, south of the node-buffer macros
-(x 86 to 215 um, y 43 to 86 um), where the contexts and the collapse unit
-sit densest; one 43 um square there holds 3,231 of them.
-3,162 of them involve VDD or VSS, most on the M2 rails and the M5 and M6
-straps.
+(x 86 to 215 um, y 43 to 86 um), where the collapse unit and its contexts
+sit; one 43 um square there holds 3,231 of them.
+VDD or VSS is named 3,162 times among their sources.
 
 Final stage and GDS
 -------------------

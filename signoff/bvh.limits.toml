@@ -59,3 +59,18 @@ output_ns = [0.0, 4.0]
 figure = "node_rate_excess_cycles"
 value = "bench_node_cycles - max(8, 36 / bench_contexts)"
 max = 0
+
+# FULL-NODE RATE
+# The same interval for treelets of full nodes already loaded, where the
+# engine and not the link sets the pace.
+[[goal]]
+figure = "full_node_rate_excess_cycles"
+value = "bench_full_node_cycles - max(8, 36 / bench_contexts)"
+max = 0
+
+# OUTLINE AT RTL FREEZE
+# 2:1 die whose core holds the frozen design's cells and macros at 54%.
+[[goal]]
+figure = "die_area_um2"
+min = 58600
+max = 59750

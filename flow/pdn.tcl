@@ -32,9 +32,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
 # The SRAM supply pins are M4 bars across each macro. M5 straps cross them
-# and meet the M6 straps of the core grid above the macro.
+# and meet the M6 straps of the core grid above the macro. The core straps
+# stop at the halo, and rows start 2 um from a macro, so a halo of 1 um
+# lets the straps reach the first rail beside each macro. With 2 um the rail
+# just north of the FIFO macros was fed only from its ends.
 define_pdn_grid -name sram -macro -cells {fakeram7_256x256 fakeram7_64x256} \
-    -voltage_domains CORE -halo {2 2 2 2}
+    -voltage_domains CORE -halo {1 1 1 1}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -18,14 +18,22 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # GLOBAL PLACEMENT
+# The cells fill about half of the free core (GPL-0019 read 49.7% in run
+# 008). A target density of 0.60 packed the collapse unit into one band south
+# of the node buffer at 60%, while the north-east and south-west stood nearly
+# empty, and detailed routing left 3,231 violations in one 43 um square
+# there. The target now sits five points above the average, and
+# routability-driven placement inflates cells where the wiring estimate
+# overflows, up to a local density of 0.70.
 # CI places without timing and leaves repair out, to stay within its time;
 # every check below still runs on that database.
+set density 0.55
 set ci_placement [expr {[info exists ::env(PLACE_CI)] && $::env(PLACE_CI)}]
-if {$ci_placement} {
-    global_placement -density 0.60 -pad_left 1 -pad_right 1
-} else {
-    global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+set placement_args [list -density $density -pad_left 1 -pad_right 1]
+if {!$ci_placement} {
+    lappend placement_args -timing_driven -routability_driven -routability_max_density 0.70
 }
+global_placement {*}$placement_args
 
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl

@@ -8,15 +8,10 @@ read_guides $::env(GUIDES)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # DETAILED ROUTE
-# With M2 at a global-route adjustment of 0.25, the first round took 67
-# minutes and 42 GB and left 38,804 violations, most of them on M2 (run 007).
-# The global route now leaves M2 to the pins, and the first round takes 46
-# minutes and leaves 30,055 violations, but the second ran at 10 minutes a
-# tenth of the die with 43 of the machine's 47 GB in use (run 008). The
-# router stops after its first round (-droute_end_iter counts from 0), so
-# that the layout reaches extraction, GDS and sign-off with the violations
-# that round leaves; sign-off's routing and DRC checks then report them.
-detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 0 -verbose 1
+# The router runs every round to the end. In run 008 its first round on a
+# placement at density 0.60 left 30,055 violations, and the second round ran
+# too slowly to finish; the placement is now spread to the real utilization.
+detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
 
 # ANTENNAS
 # The kit's technology LEF carries no antenna rules, so this check has

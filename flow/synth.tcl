@@ -45,6 +45,32 @@ opt -purge
 splitnets
 yosys rename -wire -move-to-cell t:\$_*DFF*
 
+# A flop that drives an output port took the port bit's name, so the SPEF
+# node axi_awaddr[7]:8 of the port's net read as a pin of that flop. Such
+# flops get a _reg suffix ahead of the bit index.
+tee -q -o $out_dir/ports.txt select -list x:*
+tee -q -o $out_dir/cells.txt select -list c:*
+set port_names {}
+foreach line [split [read [set listing [open $out_dir/ports.txt]]] "\n"] {
+    if {$line ne ""} {
+        lappend port_names [lindex [split $line /] end]
+    }
+}
+close $listing
+set renamed 0
+foreach line [split [read [set listing [open $out_dir/cells.txt]]] "\n"] {
+    set cell [join [lrange [split $line /] 1 end] /]
+    regsub {\[[0-9]+\]$} $cell {} base
+    if {$cell ne "" && $base in $port_names} {
+        yosys cd $top
+        yosys rename $cell ${base}_reg[string range $cell [string length $base] end]
+        yosys cd ..
+        incr renamed
+    }
+}
+close $listing
+puts "renamed $renamed flops that carried port names"
+
 # MAPPING
 dfflibmap -liberty $flop_lib {*}$dont_use_args
 opt

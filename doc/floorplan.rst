@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The emitter is one flat block of about 90,000 placed cells and seven SRAM
+The emitter is one flat block of about 104,000 placed cells and seven SRAM
 macros in a 2:1 outline.
 Records enter on the west edge and nodes leave on the east edge, so the
 floorplan follows the data from west to east.
@@ -23,8 +23,9 @@ because the floorplan check holds utilization at the floorplan to 54 +- 1%.
 
    * - Item
      - Value
-   * - Cells after synthesis
-     - 94,014, of which 24,965 flops, 312 clock gates and 10,330 buffers
+   * - Cells after synthesis (run 008)
+     - 94,007 and seven macros, of which 24,965 flops, 312 clock gates,
+       10,441 buffers and 13,004 inverters
    * - Cell area after the scan swap (LEF footprints)
      - 15,525 um2
    * - Macros, 4 x 33.25 x 84.0 and 3 x 33.25 x 46.8 um
@@ -46,6 +47,205 @@ The plan expected about 9,400 um2 of cells and an outline of 306 x 153 um.
 Synthesis gives 1.65 times that area, mostly because the RTL holds 24,965
 flops with three contexts against the 17,000 planned with four, so the
 outline grew to 344 x 172 um.
+
+Planned size
+~~~~~~~~~~~~
+
+The requirements estimated about 50,000 placed cells.
+The frozen RTL (f5f0e4b) synthesizes at ``CONTEXTS`` = 3, the bottom of the
+accepted range of 3 to 5, to 94,007 standard cells and the seven macros
+(run 008).
+This is the planned size, 1.9 times the estimate.
+The placed design of run 008 holds 104,339 cells after the clock tree and
+hold repair, taps, fill and macros aside.
+
+The flat netlist keeps the unit only in the names of its flops, and even
+those take the name of the highest net that they drive.
+We therefore take the breakdown from a second synthesis of the same RTL, with
+the same libraries and mapping, that keeps the hierarchy
+(``flow/synth_units.tcl``), and ``scripts/unit_size.py`` sums its report
+into the table below.
+Areas are Liberty areas before the scan swap, and each unit includes its own
+clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Logic
+     - Area (um2)
+   * - Ingest
+     - 831
+     - 289
+     - 542
+     - 123.4
+   * - Surface area
+     - 18,106
+     - 5,536
+     - 12,570
+     - 2,642.0
+   * - Node buffer wrappers
+     - 2,730
+     - 1,026
+     - 1,704
+     - 446.7
+   * - Collapse engine, shared (arbiters, claim map, hand-off multiplexer)
+     - 7,575
+     - 325
+     - 7,250
+     - 975.5
+   * - Context 0
+     - 10,462
+     - 2,232
+     - 8,230
+     - 1,357.6
+   * - Context 1
+     - 10,768
+     - 2,232
+     - 8,536
+     - 1,373.5
+   * - Context 2
+     - 10,768
+     - 2,232
+     - 8,536
+     - 1,373.5
+   * - Task queue
+     - 5,717
+     - 2,082
+     - 3,635
+     - 1,019.6
+   * - Quantizer
+     - 25,221
+     - 7,474
+     - 17,747
+     - 3,682.8
+   * - Assembler
+     - 4,080
+     - 1,129
+     - 2,951
+     - 605.4
+   * - Output FIFO
+     - 1,660
+     - 790
+     - 870
+     - 274.4
+   * - AXI writer
+     - 5,634
+     - 1,203
+     - 4,431
+     - 742.6
+   * - Configuration ring
+     - 1,282
+     - 331
+     - 951
+     - 186.1
+   * - Core control
+     - 737
+     - 222
+     - 515
+     - 102.4
+   * - Synchronizers
+     - 60
+     - 20
+     - 40
+     - 8.5
+   * - Top level
+     - 45
+     - 0
+     - 45
+     - 2.5
+   * - Total with the hierarchy kept
+     - 105,676
+     - 27,123
+     - 78,553
+     - 14,916.2
+   * - Removed by flattening
+     - -11,669
+     - -2,158
+     - -9,511
+     - -1,211.5
+   * - Flat synthesis, run 008
+     - 94,007
+     - 24,965
+     - 69,042
+     - 13,704.7
+
+Flattening lets synthesis drop bits that turn out constant or unread once
+the units are merged.
+The flat netlist names about 5,430 flops in the quantizer against 7,474
+here, so most of the 2,158 flops that it removes are quantizer stages.
+
+The estimate fell short for these reasons:
+
+* A context is about 10,700 cells, where the plan counted 4,500.
+  It holds 2,232 flops, mostly its eight candidate slots of one record each
+  and the 192-bit parent box.
+  Writing two 256-bit children into any of eight slots and the eight-way
+  area compare take about 8,500 logic cells, so three contexts come to
+  32,000 cells.
+* The quantizer is the largest unit.
+  It holds a whole node in its hand-off register and pipelines the scale and
+  bound encoders, 7,474 flops before flattening.
+* The surface-area pipeline is 16 stages deep and carries the record beside
+  the arithmetic, so about 3,800 of its 5,536 flops only delay the record.
+* The task queue keeps 256 entries of 8 bits in flops, each entry with its
+  own clock gate (2,082 flops and 256 of the 312 clock gates).
+* The 512-bit pair read and the 512-bit AXI data path add registers of that
+  width, 1,026 flops in the node buffer wrappers and 1,203 in the AXI
+  writer.
+
+In all the RTL holds 24,965 flops at three contexts, where the plan counted
+17,000 at four, and 2.8 logic cells for each flop.
+
+Placement and the clock tree change the count again.
+Timing-driven placement rebuffers the netlist and removes 10,331 of the
+10,441 synthesis buffers, and the scan stitch removes 16 tie cells, so
+83,660 of the placed cells come from synthesis.
+The other 20,679 are buffers, inverters and delay cells that the flow adds.
+``flow/buffer_report.tcl`` sorts every buffer, inverter and delay cell by
+purpose, tracing the clock and scan-enable trees from their ports and
+reading the rest from the names that Yosys and OpenROAD give them.
+On the final database of run 008:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Purpose
+     - Cells
+     - Area (um2)
+   * - Synthesis
+     - 13,114
+     - 581.2
+   * - Clock tree, with dummy loads and latency buffers
+     - 3,384
+     - 660.5
+   * - Scan-enable tree
+     - 959
+     - 307.4
+   * - Port buffers
+     - 927
+     - 67.6
+   * - Slew, capacitance and fanout repair
+     - 4,630
+     - 407.6
+   * - Setup repair
+     - 6
+     - 0.4
+   * - Hold repair
+     - 10,773
+     - 1,092.5
+   * - Other
+     - 0
+     - 0.0
+   * - Total
+     - 33,793
+     - 3,117.2
+
+The total holds 33,618 BUF, INV and HB cells and 175 CKINVDC dummy loads of
+the clock tree.
+Hold repair is the largest share, one placed cell in ten.
 
 Keep-out
 --------

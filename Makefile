@@ -14,6 +14,7 @@ PLACE_DIR := $(BUILD)/place
 CTS_DIR := $(BUILD)/cts
 GRT_DIR := $(BUILD)/grt
 ROUTE_DIR := $(BUILD)/route
+REPAIR_DIR := $(BUILD)/repair
 FINAL_DIR := $(BUILD)/final
 TOP := bvh_emitter
 
@@ -22,7 +23,7 @@ export FLOW_HOME NUM_THREADS
 export FLOW_DIR := flow
 export LIB_DIR
 
-.PHONY: synth floorplan pdn place cts grt route final check-floorplan check-floorplan-fault ci FORCE
+.PHONY: synth floorplan pdn place cts grt route repair final check-floorplan check-floorplan-fault ci FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/synth.v
@@ -32,6 +33,7 @@ place: $(PLACE_DIR)/place.odb
 cts: $(CTS_DIR)/cts.odb
 grt: $(GRT_DIR)/grt.odb
 route: $(ROUTE_DIR)/route.odb
+repair: $(REPAIR_DIR)/repair.odb
 final: $(FINAL_DIR)/$(TOP).gds
 
 # INPUT STAMPS
@@ -140,15 +142,28 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
 	    || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
 	@tail -3 $(ROUTE_DIR)/route_drc.rpt
 
+# POST-ROUTE REPAIR
+# Slew, setup and hold on the extracted routing, then an incremental route
+# of the nets that repair changed.
+$(REPAIR_DIR)/inputs.sha256: $(ROUTE_DIR)/route.odb FORCE
+	$(call stamp,flow/repair.tcl flow/corners.tcl flow/reports.tcl $(SDC) $<)
+
+$(REPAIR_DIR)/repair.odb: $(REPAIR_DIR)/inputs.sha256
+	STAGE_DIR=$(REPAIR_DIR) DATABASE=$(ROUTE_DIR)/route.odb SDC=$(SDC) \
+	    $(OPENROAD) flow/repair.tcl > $(REPAIR_DIR)/repair.log 2>&1 \
+	    || { tail -20 $(REPAIR_DIR)/repair.log; exit 1; }
+	@cat $(REPAIR_DIR)/timing_summary_before.txt
+	@tail -3 $(REPAIR_DIR)/route_drc.rpt
+
 # FINAL DATABASE, EXTRACTION AND GDS
 # The GDS takes each standard cell's layout from the kit. The SRAMs have no
 # layout and stay empty cells, which sign-off reads as black boxes. KLayout
 # finds the LEFs from the DEF's real folder, so both paths are resolved.
-$(FINAL_DIR)/inputs.sha256: $(ROUTE_DIR)/route.odb FORCE
+$(FINAL_DIR)/inputs.sha256: $(REPAIR_DIR)/repair.odb FORCE
 	$(call stamp,flow/final.tcl flow/corners.tcl flow/reports.tcl flow/layout_image.py $(SDC) $<)
 
 $(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha256
-	STAGE_DIR=$(FINAL_DIR) DATABASE=$(ROUTE_DIR)/route.odb SDC=$(SDC) \
+	STAGE_DIR=$(FINAL_DIR) DATABASE=$(REPAIR_DIR)/repair.odb SDC=$(SDC) \
 	    $(OPENROAD) flow/final.tcl > $(FINAL_DIR)/final.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/final.log; exit 1; }
 	@cat $(FINAL_DIR)/timing_summary.txt $(FINAL_DIR)/cell_summary.txt
@@ -178,6 +193,40 @@ ir: $(FINAL_DIR)/$(TOP).odb
 	STAGE_DIR=$(IR_DIR) DATABASE=$(FINAL_DIR)/$(TOP).odb SPEF=$(FINAL_DIR)/$(TOP).spef SDC=$(SDC) \
 	    $(OPENROAD) flow/ir.tcl > $(IR_DIR)/ir.log 2>&1 || { tail -20 $(IR_DIR)/ir.log; exit 1; }
 	grep -A9 "IR report" $(IR_DIR)/ir.log | grep -v "^--"
+
+# SIZE BY UNIT
+# A second synthesis that keeps the hierarchy, for the size of each unit.
+UNITS_DIR := $(BUILD)/units
+
+.PHONY: units buffer-report buffer-report-fault
+units: $(LIB_DIR)/unpacked
+	@mkdir -p $(UNITS_DIR)
+	STAGE_DIR=$(UNITS_DIR) RTL_FILES="$(RTL_FILES)" yosys -c flow/synth_units.tcl > $(UNITS_DIR)/synth_units.log 2>&1 \
+	    || { tail -20 $(UNITS_DIR)/synth_units.log; exit 1; }
+	$(PYTHON) scripts/unit_size.py $(UNITS_DIR)/units_stat.json --lib-dir $(LIB_DIR)
+
+# BUFFERS BY PURPOSE
+buffer-report: $(FINAL_DIR)/$(TOP).odb
+	printf '%s\n' 'read_db $<' 'source $(FLOW_DIR)/buffer_report.tcl' \
+	    'write_buffer_report $(FINAL_DIR)/buffer_report.txt' > $(FINAL_DIR)/buffer_report.tcl
+	$(OPENROAD) -threads $(NUM_THREADS) $(FINAL_DIR)/buffer_report.tcl > $(FINAL_DIR)/buffer_report.log 2>&1 \
+	    || { tail -5 $(FINAL_DIR)/buffer_report.log; exit 1; }
+	cat $(FINAL_DIR)/buffer_report.txt
+
+# The buffer report must fail once a clock buffer has lost its input, and on a
+# database with no cells.
+buffer-report-fault: $(FINAL_DIR)/$(TOP).odb
+	printf '%s\n' 'read_db $<' 'source $(FLOW_DIR)/buffer_report.tcl' \
+	    'set block [ord::get_db_block]' \
+	    '[[$$block findInst clkbuf_0_clk] findITerm A] disconnect' \
+	    'if {![catch {write_buffer_report $(FINAL_DIR)/buffer_fault.txt} message]} {exit 1}' \
+	    'puts "BUFFER REPORT FAIL: $$message"' \
+	    'foreach inst [$$block getInsts] {odb::dbInst_destroy $$inst}' \
+	    'if {![catch {write_buffer_report $(FINAL_DIR)/buffer_fault.txt} message]} {exit 1}' \
+	    'puts "BUFFER REPORT FAIL: $$message"' > $(FINAL_DIR)/buffer_fault.tcl
+	$(OPENROAD) -threads $(NUM_THREADS) $(FINAL_DIR)/buffer_fault.tcl > $(FINAL_DIR)/buffer_fault.log 2>&1 \
+	    || { echo "the buffer report passed a broken database" >&2; exit 1; }
+	test `grep -c "BUFFER REPORT FAIL" $(FINAL_DIR)/buffer_fault.log` -eq 2
 
 # FLOORPLAN CHECK
 CHECK_ARGS := --floorplan-def $(FLOORPLAN_DIR)/floorplan.def --flow flow --scan-chains 16

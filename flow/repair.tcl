@@ -1,0 +1,84 @@
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/reports.tcl
+
+set out_dir $::env(STAGE_DIR)
+read_db $::env(DATABASE)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}]
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+set block [ord::get_db_block]
+
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# EXTRACTED PARASITICS
+# Repair works on the routed wires as the final stage extracts them. Nets
+# that repair changes are estimated from their placement until routed again.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/routed.spef
+read_spef -corner slow $out_dir/routed.spef
+read_spef -corner fast $out_dir/routed.spef
+write_timing_reports $out_dir
+file rename -force $out_dir/timing_summary.txt $out_dir/timing_summary_before.txt
+
+# Each net's pins and their places before repair, so that the wires of every
+# net that repair touches can be removed and routed again.
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set places {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend places "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]@[[$inst getMaster] getName]"
+        }
+        dict set pins [$net getName] [lsort $places]
+    }
+    return $pins
+}
+set pins_before [net_pins $block]
+
+# REPAIR
+# Slew and capacitance first, then setup at SS and hold at FF. The margins
+# are small because the final stage and sign-off read the same extraction
+# within a picosecond in run 008.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_utilization 70
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $out_dir/check_placement.rpt
+
+set touched 0
+set pins_after [net_pins $block]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $pins_after $name]} {
+        continue
+    }
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr touched
+    }
+}
+puts "repair touched $touched nets"
+global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+
+# ROUTE AND FILL
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose -report_file_name $out_dir/check_placement_fill.rpt
+global_connect
+write_db $out_dir/repair.odb

@@ -249,7 +249,7 @@ check-floorplan-fault: $(PLACE_DIR)/place.odb
 SIGNOFF_JOBS ?= 12
 CI_OUT := $(BUILD)/signoff
 
-.PHONY: model xcheck xcheck-fault ci-function ci-flow
+.PHONY: model xcheck xcheck-fault xcheck-gate-fault ci-function ci-flow
 model:
 	$(PYTHON) model/test_model.py
 
@@ -267,6 +267,18 @@ xcheck-fault:
 	    echo "the reset check passed an unreset register" >&2; exit 1; \
 	fi
 	grep "XCHECK FAIL" $(BUILD)/xcheck_fault/result.txt
+
+# The reset check must fail on a copy of the RTL whose quantizer pipeline
+# gate is not forced open in reset, and name that gate.
+xcheck-gate-fault:
+	rm -rf $(BUILD)/xcheck_gate_fault && mkdir -p $(BUILD)/xcheck_gate_fault
+	cp rtl/*.sv $(BUILD)/xcheck_gate_fault/
+	sed -i 's/((advance && pipeline_busy) || rst)/(advance \&\& pipeline_busy)/' $(BUILD)/xcheck_gate_fault/bvh_quantizer.sv
+	! cmp -s rtl/bvh_quantizer.sv $(BUILD)/xcheck_gate_fault/bvh_quantizer.sv
+	if scripts/xcheck_reset.sh $(BUILD)/xcheck_gate_fault > $(BUILD)/xcheck_gate_fault/result.txt 2>&1; then \
+	    echo "the reset check passed a clock gate closed in reset" >&2; exit 1; \
+	fi
+	grep -m 1 "clock gate .*u_quantizer.u_pipeline_gate.u_icg closed in reset" $(BUILD)/xcheck_gate_fault/result.txt
 
 ci-function:
 	signoff run signoff/bvh.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function

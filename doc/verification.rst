@@ -189,8 +189,9 @@ work only.
    * - ``extremes``
      - ``extremes``
      - Flat, tiny, huge, negative and tied boxes, areas at the flush and
-       saturation ends. The base is chosen so that addresses wrap past 2^48
-       half way through.
+       saturation ends, and parents only a few units in the last place wide,
+       whose exact extent keeps only the low bits of the coordinates. The
+       base is chosen so that addresses wrap past 2^48 half way through.
      - R9, S6
    * - ``boundary``
      - ``boundary``
@@ -243,7 +244,7 @@ All runs also check the writer at power-up (no AXI valid in reset), the
 power-up status and registers, the ring readback after each access, idle write
 channels once everything is done, and the final counts.
 
-The 12 runs take about 4.5 s together on the RTL.
+The 12 runs take about 5 s together on the RTL.
 The longest is ``bad_treelets`` at about 22,000 ``clk`` cycles.
 
 Results
@@ -276,7 +277,7 @@ The bench found two faults in the first RTL, and both are fixed:
 Mutants
 ~~~~~~~
 
-Three mutants once survived the bench. Two of them now fail a run, and we
+Four mutants once survived the bench. Three of them now fail a run, and we
 checked each by hand on a mutated copy of the RTL.
 
 .. list-table::
@@ -294,6 +295,11 @@ checked each by hand on a mutated copy of the RTL.
      - Two slots win at once and the wrong pair is read, so the treelet never
        finishes and the watchdog ends the run.
      - ``full_nodes``
+   * - carry generated in bits 5 and 6 stuck at 0 in the prefix adder of
+       the quantizer's scale difference
+     - A parent a few units in the last place wide gets a wrong scale (z
+       scale 122 where 101 is expected).
+     - ``extremes``
    * - third status snapshot clocked in every cycle
      - None, see below.
      -
@@ -311,10 +317,17 @@ run can fail on it. The one visible difference is that captures on consecutive
 one channel's age. The interface does not say that a later capture never reads
 lower, so we do not test for it.
 
-With these runs the mutant check catches 29 of the 30 mutants drawn over all
-modules and 19 of the 20 drawn in control logic. The other survivor, a carry
-stuck at 0 in the scale difference of the quantizer, came with a later draw and
-has no test yet.
+The lost carry of the scale difference moves the parent extent by 128 units
+of its lowest bits. In a wide parent that changes the scale only when the
+extent lies just above a step of the scale, which no random box of the cases
+hit. When the two ends of the parent are a few units in the last place apart,
+the lost carry runs up through every higher bit, so ``extremes`` now holds two
+treelets of such parents: one within an exponent, across an exponent step
+and on the negative side, and one near 2^24 and 2^-126.
+
+With these runs the mutant check catches all 30 mutants drawn over all modules
+and 19 of the 20 drawn in control logic, the same draw as in run 008 (check
+run on commit 966af42 with the new cases, 828 s at two jobs).
 
 Readings of the specification
 -----------------------------
@@ -360,6 +373,46 @@ inverted: the trace after flop 820 ... reaches 0 scan inputs``).
 On the final netlist of run 008 all 16 chains passed (``SCAN PASS 16 chains,
 3414 cycles``).
 A run takes about 9 minutes at 25,000 flops.
+
+Four-state reset simulation
+---------------------------
+
+``scripts/xcheck_reset.sh`` (``make xcheck``) runs the RTL in Icarus under
+``tb/bvh_xcheck_tb.sv``.
+Both resets are held low together for eight ``cfg_clk`` periods and released,
+and the link, the ring and the write channel then stay idle.
+The check fails when:
+
+* a control output (``bn_ready``, ``axi_awvalid``, ``axi_wvalid``,
+  ``axi_bready``, ``ring_out`` or ``scan_out``) is unknown in any of the 2,000
+  ``clk`` cycles after the release
+* an assertion of the RTL fires
+* a clock gate is closed at a rising edge of its clock while both resets are
+  held.
+
+The clock gates use the kit's ICG model, whose function reads its inputs
+through nets that only its timing checks drive.
+The script's run-time copy reads the inputs directly.
+Before that fix every gated clock was unknown, so no gated register was ever
+clocked.
+Their unknown values reached the assertions of the collapse engine, the task
+queue, the assembler and the output FIFO, which fired in every cycle after
+reset (10,152 errors, among them ``write to a full output FIFO`` and ``marker
+beat not alone``), while the check passed because it did not read them.
+Neither the RTL nor the stimulus was at fault.
+
+Two fault runs must fail:
+
+* ``make xcheck-fault`` leaves ``receiving`` in the ingest without a reset, and
+  ``bn_ready`` is unknown in all 1,999 cycles.
+* ``make xcheck-gate-fault`` drops the reset term from the enable of the
+  quantizer's pipeline gate, and the check names that gate.
+
+The gate fault passed before the gate check was added.
+The unknown enable still gives the gated clock a rising edge (0 to X), on which
+the registers behind it take their reset, so unknown values alone do not show
+a gate that reset leaves closed.
+A run takes about 90 s.
 
 Not covered
 -----------

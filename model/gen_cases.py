@@ -520,7 +520,7 @@ def malformed_case():
 def extremes_case():
     rng = random.Random("extremes")
     case = Case("extremes", "flat, tiny, huge, negative and tied boxes, boxes that are not nested, stray bits "
-                            "in the link's area field")
+                            "in the link's area field, parents a few units in the last place wide")
 
     def box_from(pick):
         axes = [ordered(pick(), pick()) for _ in range(3)]
@@ -620,6 +620,17 @@ def extremes_case():
     records = [bits | rng.randrange(1, 1 << 24) << model.AREA_LSB if line % 3 == 0 else bits
                for line, bits in enumerate(records)]
     case.add(records)
+
+    # parents a few units in the last place wide, within one exponent and across
+    # a step, positive and negative, and near 2^-126
+    def near_flat_leaf(count, bases, spread):
+        axes = [ordered(base + rng.randint(0, spread), base + rng.randint(0, spread)) for base in bases]
+        return Leaf(count, tuple(low for low, _ in axes) + tuple(high for _, high in axes))
+
+    for first, bases, spread in ((12000, (0x3F800000, 0x3F7FFFF8, 0xC0400000), 15),
+                                 (13000, (0x4B7FFFF0, 0x80800000, 0x00800000), 31)):
+        leaves = [near_flat_leaf(count, bases, spread) for count in leaf_counts(rng, 40)]
+        case.add(records_of(random_binary(rng, leaves), first, rng))
     return case
 
 

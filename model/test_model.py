@@ -212,6 +212,21 @@ def test_quantize_against_integer_reference():
         assert model.quantize(parent, child) == reference_quantize(parent, child), (parent, child)
 
 
+def test_near_flat_parents():
+    parent = (0x3F800000, 0x3F7FFFF8, 0x3F800000, 0x3F800008, 0x3F800008, 0x3F800001)
+    assert model.quantize(parent, parent) == ((100, 100, 97), (0, 0, 0), (128, 192, 128))
+    rng = random.Random(13)
+    for _ in range(2000):
+        box = []
+        for _ in range(3):
+            base = random_bits(rng)
+            ends = [(base + rng.randrange(40)) & 0xFFFFFFFF for _ in range(2)]
+            box.append(sorted(ends, key=model.fp32_value))
+        parent = tuple(low for low, _ in box) + tuple(high for _, high in box)
+        child = tuple((word + rng.randrange(-3, 4)) & 0xFFFFFFFF for word in parent)
+        assert model.quantize(parent, child) == reference_quantize(parent, child), (parent, child)
+
+
 # TREELETS
 
 def test_treelet_checks():

@@ -64,8 +64,14 @@ module bvh_xcheck_tb;
   end
 
   // SEQUENCE
+  // Both reset synchronizers have settled after four cfg_clk edges.
+  logic resets_held = 0;
+
   initial begin
-    repeat (8) @(negedge cfg_clk);
+    repeat (4) @(negedge cfg_clk);
+    resets_held = 1;
+    repeat (4) @(negedge cfg_clk);
+    resets_held = 0;
     rst_n = 1;
     cfg_rst_n = 1;
     repeat (4) @(negedge cfg_clk);
@@ -76,7 +82,7 @@ module bvh_xcheck_tb;
       $display("XCHECK FAIL: %0d of %0d cycles with an unknown control output", unknown_cycles, checked_cycles);
       $fatal(1);
     end
-    $display("XCHECK PASS: %0d cycles after reset, no unknown control output", checked_cycles);
+    $display("no unknown control output in %0d cycles after reset", checked_cycles);
     $finish;
   end
 

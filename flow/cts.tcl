@@ -28,17 +28,110 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# CLOCK GATE SPLIT
+# The tree builder hung the 312 clock gates of the RTL on a tree of their own
+# and built a subtree below each, up to 2,549 flops deep in the quantizer. To
+# meet those gated branches it put seven delay buffers (192 ps) at the root
+# of the plain registers, so the mean arrival at SS was 501 ps (run 008).
+# Each gate is now copied until every copy drives at most 16 flops within
+# 24 um, placed at the middle of its flops. The copies then stand at the
+# leaves of one tree, beside the plain registers' leaf buffers, and drive
+# their flops directly, so gated and plain branches meet without a delay
+# chain. ICGx5 drives 16 flops within the clock slew limit, where ICGx1 did
+# not drive even the 8 flops of a task-queue entry.
+set gate_sinks 16
+set gate_span [expr {24 * [$block getDbUnitsPerMicron]}]
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+
+proc split_groups {sinks max_sinks max_span} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $max_sinks && $width + $height <= $max_span} {
+        return [list $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set groups [expr {max(2, int(ceil(double([llength $sinks]) / $max_sinks)))}]
+    set cut [expr {int(ceil($groups / 2.0)) * [llength $sinks] / $groups}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $max_sinks $max_span] \
+        [split_groups [lrange $sorted $cut end] $max_sinks $max_span]]
+}
+
+proc group_centre {group} {
+    set x 0
+    set y 0
+    foreach sink $group {
+        set x [expr {$x + [lindex $sink 1]}]
+        set y [expr {$y + [lindex $sink 2]}]
+    }
+    return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+
+set gates [lmap inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set inst
+}]
+set copies 0
+foreach inst $gates {
+    set gated [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isClocked]} {
+            if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                error "[$inst getName] clocks [[$iterm getInst] getName], which is no flop"
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    $inst swapMaster $gate_master
+    set groups [split_groups $sinks $gate_sinks $gate_span]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        incr index
+        set copy [odb::dbInst_create $block $gate_master "[$inst getName]_copy_$index"]
+        set copy_net [odb::dbNet_create $block "[$gated getName]_copy_$index"]
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        [$copy findITerm GCLK] connect $copy_net
+        foreach sink $group {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $copy_net
+        }
+        $copy setLocation {*}[group_centre $group]
+        $copy setPlacementStatus PLACED
+        incr copies
+    }
+    $inst setLocation {*}[group_centre [lindex $groups 0]]
+}
+puts "clock gates: [llength $gates] from the RTL, $copies copies"
+
+# The copies load the enable nets, which repair buffers before the tree.
+global_connect
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # CLOCK TREE
 # Clock wires are estimated on M5, where the tree's long runs go, and the
-# tree uses LVT buffers up to BUFx12.
+# tree uses LVT buffers up to BUFx12. Only the two clock nets get a tree,
+# since the gates drive their flops directly. Leaves of 16 flops within
+# 20 um keep the leaf buffers within the clock slew limit. The tree ignores
+# the macros as obstructions, which brought the latest register from 497 to
+# 471 ps at SS on run 008's placement.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
+    -clk_nets {clk cfg_clk} \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable \
-    -sink_clustering_size 20 \
-    -sink_clustering_max_diameter 40 \
-    -balance_levels \
+    -sink_clustering_size 16 \
+    -sink_clustering_max_diameter 20 \
+    -no_obstruction_aware \
     -repair_clock_nets
 
 write_db $out_dir/tree.odb

@@ -104,7 +104,7 @@ $(PLACE_DIR)/inputs.sha256: $(PDN_DIR)/pdn.odb FORCE
 	@mkdir -p $(PLACE_DIR)
 	@echo "PLACE_CI=$(PLACE_CI)" > $(PLACE_DIR)/mode.new
 	@if cmp -s $(PLACE_DIR)/mode.new $(PLACE_DIR)/mode.txt; then rm $(PLACE_DIR)/mode.new; else mv $(PLACE_DIR)/mode.new $(PLACE_DIR)/mode.txt; fi
-	$(call stamp,$(PLACE_DIR)/mode.txt flow/place.tcl flow/libraries.tcl flow/scan_stitch.tcl flow/layout_image.py $(SDC) $<)
+	$(call stamp,$(PLACE_DIR)/mode.txt flow/place.tcl flow/groups.tcl flow/libraries.tcl flow/scan_stitch.tcl flow/layout_image.py $(SDC) $<)
 
 $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha256
 	STAGE_DIR=$(PLACE_DIR) DATABASE=$(PDN_DIR)/pdn.odb SDC=$(SDC) \
@@ -114,7 +114,7 @@ $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha256
 
 # CLOCK TREE, WITH REPAIR AT SS AND FF
 $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/place.odb FORCE
-	$(call stamp,flow/cts.tcl flow/corners.tcl flow/reports.tcl $(SDC) $<)
+	$(call stamp,flow/cts.tcl flow/groups.tcl flow/corners.tcl flow/reports.tcl $(SDC) $<)
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
 	STAGE_DIR=$(CTS_DIR) DATABASE=$(PLACE_DIR)/place.odb SDC=$(SDC) \

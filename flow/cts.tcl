@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/groups.tcl
 
 set out_dir $::env(STAGE_DIR)
 read_db $::env(DATABASE)
@@ -42,31 +43,6 @@ foreach inst [$block getInsts] {
 set gate_sinks 16
 set gate_span [expr {24 * [$block getDbUnitsPerMicron]}]
 set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
-
-proc split_groups {sinks max_sinks max_span} {
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $sinks] <= $max_sinks && $width + $height <= $max_span} {
-        return [list $sinks]
-    }
-    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-    set groups [expr {max(2, int(ceil(double([llength $sinks]) / $max_sinks)))}]
-    set cut [expr {int(ceil($groups / 2.0)) * [llength $sinks] / $groups}]
-    return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $max_sinks $max_span] \
-        [split_groups [lrange $sorted $cut end] $max_sinks $max_span]]
-}
-
-proc group_centre {group} {
-    set x 0
-    set y 0
-    foreach sink $group {
-        set x [expr {$x + [lindex $sink 1]}]
-        set y [expr {$y + [lindex $sink 2]}]
-    }
-    return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
-}
 
 set gates [lmap inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {

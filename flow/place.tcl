@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/groups.tcl
 
 set out_dir $::env(STAGE_DIR)
 read_db $::env(DATABASE)
@@ -16,6 +17,13 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # Signals and clocks stay on M2 to M7, M8 and M9 carry only the supply.
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+
+# SCAN ENABLE
+# scan_en reaches every one of the 24,965 scan flops. Repair rebuilt the
+# Steiner tree of that net after each buffer that it added, and in a trial
+# placement it was still on that one net after 40 minutes. The net is left
+# alone until placement is done, and then gets a tree of its own below.
+set_dont_touch [get_nets scan_en]
 
 # GLOBAL PLACEMENT
 # The cells fill about half of the free core (GPL-0019 read 49.7% in run
@@ -38,9 +46,51 @@ global_placement {*}$placement_args
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# SCAN-ENABLE TREE
+# Leaf buffers drive at most 24 scan flops within 30 um, and each level
+# above drives at most 24 buffers within 90 um, until 24 or fewer remain on
+# scan_en. Each buffer stands at the middle of its loads.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set scan_net [$block findNet scan_en]
+set sinks {}
+foreach iterm [$scan_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+    }
+}
+set level 0
+while {[llength $sinks] > 24} {
+    set master [[ord::get_db] findMaster [expr {$level ? "BUFx8_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]]
+    set span [expr {($level ? 90 : 30) * $dbu}]
+    set loads {}
+    set index 0
+    foreach group [split_groups $sinks 24 $span] {
+        set name "scan_enable_${level}_$index"
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block $name]
+        [$buffer findITerm A] connect $scan_net
+        [$buffer findITerm Y] connect $net
+        foreach sink $group {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $net
+        }
+        lassign [group_centre $group] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend loads [list [$buffer findITerm A] $x $y]
+        incr index
+    }
+    puts "scan enable: level $level, $index buffers"
+    set sinks $loads
+    incr level
+}
+unset_dont_touch [get_nets scan_en]
+
 # REPAIR AT SS
-# Every port gets its own buffer, which also gives scan_en a driver that
-# repair_design can grow into a tree.
+# Every port gets its own buffer, which then drives the top of the
+# scan-enable tree.
 estimate_parasitics -placement
 buffer_ports
 if {!$ci_placement} {
@@ -57,7 +107,6 @@ optimize_mirroring
 check_placement -verbose -report_file_name $out_dir/check_placement.rpt
 global_connect
 
-set block [ord::get_db_block]
 set floating {}
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {

@@ -34,6 +34,15 @@ hierarchy -check -top $top
 chformal -remove
 delete t:\$print
 
+# ARRAYS TO FLOPS
+# read_slang makes every unpacked array a memory, and synth would widen its
+# elements into one word. Mapped here, each element keeps its own register,
+# so the flops are named after the RTL's element and bit (partial[1][6]) and
+# not after a bit of the widened word (partial[0][67]), which the RTL check
+# paired with the wrong register bits in run 008.
+memory_collect
+memory_map
+
 # GENERIC SYNTHESIS
 # Without an adder map or an early ABC pass, ABC maps the arithmetic for
 # delay at the end.

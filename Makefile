@@ -228,6 +228,70 @@ buffer-report-fault: $(FINAL_DIR)/$(TOP).odb
 	    || { echo "the buffer report passed a broken database" >&2; exit 1; }
 	test `grep -c "BUFFER REPORT FAIL" $(FINAL_DIR)/buffer_fault.log` -eq 2
 
+# HAND-OFF VIEWS
+# Built from the delivered database, the leakage ECO's. VIEWS_DATABASE can
+# point at another, such as build/final/bvh_emitter.odb, whose GDS lies
+# beside it. Each session records its run time and peak memory.
+VIEWS_DATABASE ?= $(BUILD)/eco/$(TOP).odb
+VIEWS_DIR := $(BUILD)/views
+VIEWS_THREADS ?= 2
+VIEW_RUN = mkdir -p $(VIEWS_DIR) && /usr/bin/time -f "%e s, %M kB" -o $(VIEWS_DIR)/$(1).time \
+    env VIEWS_DIR=$(VIEWS_DIR) DATABASE=$(VIEWS_DATABASE) NUM_THREADS=$(VIEWS_THREADS) SDC=$(SDC) $(2) \
+    $(OPENROAD) $(3) > $(VIEWS_DIR)/$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/$(1).log; exit 1; }
+
+.PHONY: views
+views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
+    $(foreach corner,ss ff,$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
+    $(foreach mode,func shift,$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+	@for session in abstract timing_ss timing_ff sdc_func sdc_shift; do \
+	    echo "$$session: $$(cat $(VIEWS_DIR)/$$session.time)"; \
+	done
+
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_DATABASE:.odb=.gds) $(VIEWS_DATABASE)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v &: $(VIEWS_DATABASE) flow/views.tcl
+	$(call VIEW_RUN,abstract,,flow/views.tcl)
+
+# One session for each corner's model and SPEF.
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DATABASE) flow/view_timing.tcl $(SDC) $(LIB_DIR)/unpacked
+	$(call VIEW_RUN,timing_$*,CORNER=$$(echo $* | tr a-z A-Z),flow/view_timing.tcl)
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP)_ss.spef $(VIEWS_DIR)/$(TOP)_ff.spef flow/view_sdc.tcl flow/corners.tcl $(SDC)
+	$(call VIEW_RUN,sdc_$*,MODE=$*,flow/view_sdc.tcl)
+
+# VIEWS CHECK
+# A top of one instance, timed at each corner from the LEF and the Liberty
+# view against the port budgets.
+VIEWS_CHECK = env VIEWS_DIR=$(1) CORNER=$(2) CHECK_DIR=$(3) $(OPENROAD) -threads $(VIEWS_THREADS) scripts/check_views.tcl
+
+.PHONY: check-views check-views-fault
+check-views: views
+	@mkdir -p $(VIEWS_DIR)/check
+	status=0; \
+	for corner in ss ff; do \
+	    $(call VIEWS_CHECK,$(VIEWS_DIR),$$corner,$(VIEWS_DIR)/check) > $(VIEWS_DIR)/check/check_$$corner.log 2>&1 || status=1; \
+	    grep -E "^(ss|ff) |^FAIL|^VIEWS|ERROR" $(VIEWS_DIR)/check/check_$$corner.log; \
+	done; \
+	exit $$status
+
+# The check must fail on a copy of the views whose SS model has bn_ready
+# rising 3 ns after the clock, and name that port alone.
+VIEWS_FAULT_DIR := $(VIEWS_DIR)/fault
+check-views-fault: views
+	@mkdir -p $(VIEWS_FAULT_DIR)
+	cp $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_ss_clocks.txt $(VIEWS_FAULT_DIR)/
+	sed '/pin("bn_ready")/,/cell_fall/s/values("[^"]*")/values("3000,3000,3000,3000,3000,3000,3000")/' \
+	    $(VIEWS_DIR)/$(TOP)_ss.lib > $(VIEWS_FAULT_DIR)/$(TOP)_ss.lib
+	! cmp -s $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_FAULT_DIR)/$(TOP)_ss.lib
+	if $(call VIEWS_CHECK,$(VIEWS_FAULT_DIR),ss,$(VIEWS_FAULT_DIR)/check) > $(VIEWS_FAULT_DIR)/result.txt 2>&1; then \
+	    cat $(VIEWS_FAULT_DIR)/result.txt; echo "the views check passed a far too slow bn_ready" >&2; exit 1; \
+	fi
+	grep -E "^FAIL|^VIEWS" $(VIEWS_FAULT_DIR)/result.txt
+	grep -x "FAIL bn setup: bn_ready .* ps" $(VIEWS_FAULT_DIR)/result.txt
+	grep -x "VIEWS FAIL ss: 1 failures" $(VIEWS_FAULT_DIR)/result.txt
+
 # FLOORPLAN CHECK
 CHECK_ARGS := --floorplan-def $(FLOORPLAN_DIR)/floorplan.def --flow flow --scan-chains 16
 

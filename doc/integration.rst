@@ -9,71 +9,162 @@ the west edge, and the memory fabric, which takes the AXI4 writes on the east
 edge.
 The configuration rings of the eight blocks are chained along their north
 edges.
+The design is not signed off, and the figures below name the run that made
+them.
+Run 008 is the latest full run.
 
 Outline and keep-out
 --------------------
 
-The outline is a 2:1 rectangle with its long side east-west.
-It is sized from the first synthesis at 54% starting utilization.
-The plan counts 15,840 um2 of macros and about 9,400 um2 of cells, which gives
-about 46,700 um2, or 306 x 153 um.
-The LEF gives the final size.
+The outline is a 2:1 rectangle with its long side east-west, 343.98 x
+171.99 um (runs 007 and 008).
+It was sized from the first synthesis at 54% starting utilization, as
+``doc/floorplan.rst`` derives.
 
-A square of 24 x 24 um is kept free on all layers for the top level's process
-and thermal monitor.
-It is centred at 40% of the width and 60% of the height, which on the planned
-outline covers about x 110 to 134 um and y 80 to 104 um.
-The block places no cell, wire or power strap there, and the LEF must show the
-square free of obstruction.
+A square of 24 x 24 um is kept for the top level's process and thermal
+monitor.
+It is centred at 40% of the core width and 60% of its height, at x 125.808 to
+149.808 um and y 90.978 to 114.978 um from the block's origin.
+The block places no cell, power strap or via there.
+In run 008 the first detailed-routing round left 57 signal wire and via
+shapes up to 9.9 um inside the square, a miss that stands in
+``signoff/pending``.
 
+The LEF obstructs the square on every layer, so that no tool of the top level
+places or routes there by accident.
+The top level may put the monitor in it and nothing else.
+The monitor is placed by script as a fixed instance, and the overlap with the
+block must be allowed for that instance alone.
 The block reserves no route into the square.
-The monitor's signals and supply would have to cross the block, whose M1 to M7
-carry its signals and whose M8 and M9 carry its supply straps.
-As planned, the block leaves the monitor no way in.
+The monitor's signals and supply would have to cross the block, whose M1 to
+M7 carry its signals and whose M8 and M9 carry its supply straps, so as
+planned the block leaves the monitor no way in.
 
 Pins
 ----
+
+Pins sit at the die edge on tracks at an even pitch, in the order below, and
+each edge keeps 2 um clear at its ends.
+The west edge runs from south to north, the north and south edges from west
+to east, and the east edge from south to north.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Ports
+     - Order
      - Pins
+     - Layer, pitch
    * - west
-     - ``clk``, ``rst_n``, ``bn_valid``, ``bn_ready``, ``bn_last``,
-       ``bn_data[255:0]``
+     - ``bn_valid``, ``bn_ready``, ``bn_last``, ``bn_data[0]`` to
+       ``bn_data[127]``, ``clk``, ``rst_n``, ``bn_data[128]`` to
+       ``bn_data[255]``
      - 261
+     - M4, 0.624 um
    * - east
-     - ``axi_*`` (AW, W and B channels)
+     - AW channel, then W, then B, each in the alphabetical order of its
+       signals (``axi_awaddr[0]`` first, ``axi_bvalid`` last)
      - 666
+     - M4, 0.240 um
    * - north
-     - ``cfg_clk``, ``cfg_rst_n``, ``ring_in[31:0]``, ``ring_out[31:0]``,
-       ``ring_shift``, ``ring_capture``, ``ring_update``
+     - ``cfg_clk``, ``cfg_rst_n``, ``ring_capture``, ``ring_in[0]`` to
+       ``ring_in[31]``, ``ring_out[0]`` to ``ring_out[31]``, ``ring_shift``,
+       ``ring_update``, between the two node-buffer pairs (x 123.1 to
+       152.5 um)
      - 69
+     - M5, 0.432 um
    * - south
-     - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[15]``,
+       ``scan_out[0]`` to ``scan_out[15]``, west of the FIFO macros (x 6.3 to
+       198.0 um)
      - 34
+     - M5, 5.808 um
 
-The pin layers and positions are in the LEF.
+The LEF gives every pin's exact position.
 
 Power
 -----
 
-``VDD`` and ``VSS`` come out as straps on M8 and M9, which are the block's
-supply pins.
+``VDD`` and ``VSS`` are the block's supply pins, as straps on M8 and M9.
 The top level's grid connects to them there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of a VDD and VSS pair
+     - Extent
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 21.6 um
+     - x 1.08 to 342.90 um
+   * - M9
+     - vertical
+     - 1.6 um
+     - 21.6 um
+     - y 1.07 to 170.92 um
+
+The straps stop at the keep-out, so those that cross it are cut in two.
+Below them the block's own grid runs down through M7, M6 and M5 to the M1 and
+M2 rails, as ``doc/floorplan.rst`` gives.
 The block's signals stay on M1 to M7, and the top level routes no signal over
 the block.
 
-The static drop limit is 3% of the supply on each rail, and the drops of the
-levels add.
-The block's own drop, measured from its M8 and M9 pins, counts against those
-3%, and the top level's grid may take only what is left on each rail.
-At the typical corner (0.7 V) the whole budget is 21 mV.
-The block's drop is computed from the power of its workload run, with 6 mW
-added for each 256x256 macro and 3 mW for each 64x256 macro, 33 mW for the
+IR-drop budget
+~~~~~~~~~~~~~~
+
+The specification limits the static drop to 3% of the supply on each rail.
+The drops of the block and of the top level's grid and bumps add, so the
+3% is divided between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of each rail
+     - At 0.7 V
+   * - block, from its M8 and M9 pins to any cell or macro
+     - 2.0%
+     - 14 mV
+   * - top level, from the bumps to the block's M8 and M9 pins
+     - 1.0%
+     - 7 mV
+
+The block takes the larger share because its current passes down through
+nine layers of grid to the cell rails, while the top level's passes only from
+the bumps over its own straps to the block's pins.
+The block's drop is measured with the grid fed over all its top straps, the
+default of both the flow's analyzer and sign-off, which stands for a top
+level that holds every point of the pins at the supply.
+Sign-off computes the drop from the power of the workload run at TT, with
+6 mW for each 256x256 macro and 3 mW for each 64x256 macro, 33 mW for the
 seven.
+That figure has not been measured yet: in run 008 sign-off's power run
+stopped because the output-port nets' parasitics did not read.
+The flow's own estimates, at SS (0.63 V) with default activity, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - VDD
+     - VSS
+   * - placement, run 004
+     - 2.30%, first row above ``u_fifo_1`` and ``u_fifo_2``
+     - 1.37%
+   * - final layout, run 008 (``make ir``)
+     - 9.52%, the same row, 310 of 879,965 nodes over 3%
+     - 1.42%
+
+On VSS the block is within its share.
+On VDD run 008 is far over it in one row, whose rail reaches the straps
+poorly over the FIFO macros, and the row must be fixed before the share can
+be met.
+These figures rest on the macros' fixed powers and typical-only models, so
+they are estimates.
 
 Clocks and resets
 -----------------
@@ -84,9 +175,13 @@ Clocks and resets
 * Both clocks run at 10 ns in scan shift.
 * Both clocks must run while either reset is asserted, because the block uses
   its resets synchronously.
-* At power-up ``rst_n`` and ``cfg_rst_n`` must be asserted together, for at
-  least the time that the clocking notes give.
+* At power-up ``rst_n`` and ``cfg_rst_n`` must be asserted together for at
+  least four ``cfg_clk`` periods (40 ns) with both clocks running.
   This is the only time that the AXI writer is cleared.
+* Afterwards each pin must be held low for at least four rising edges of its
+  own clock.
+  The logic behind a pin leaves reset on the second rising edge of its clock
+  after the pin rises, and the ring takes a strobe from the third.
 * The builder shares ``rst_n`` with the emitter.
 * A core reset alone keeps the configuration, and the block enables itself
   again from the ring's registers.
@@ -95,6 +190,32 @@ Clocks and resets
 * A ring reset alone acts as a disable.
 * Both resets asserted together clear the AXI writer, even with bursts in
   flight, so the fabric port must then be reset as well.
+
+The top level's clock tree must clock the registers that face the block at
+the block's mean clock arrival, because the port budgets count from it.
+The mean arrival is written beside each Liberty view.
+For run 008, without a driving cell on the clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival at SS
+     - Mean arrival at FF
+     - Clock tree path in the Liberty view, SS
+   * - ``clk``
+     - 482.1 ps
+     - 301.7 ps
+     - 407.6 to 581.2 ps
+   * - ``cfg_clk``
+     - 178.5 ps
+     - 111.5 ps
+     - 170.8 to 185.7 ps
+
+The ``clk`` arrival is well over the clock tree budget of 300 ps
+(``doc/clocking.rst``), and the port registers of ``clk`` lie up to 89 ps from
+the mean at SS against 30 ps (run 008).
+Both misses stand in ``signoff/pending``.
 
 Configuration ring
 ------------------
@@ -127,34 +248,78 @@ Interface timing
 
    * - Interface
      - Clock
-     - External delay, in and out
-     - Left inside the block
+     - External delay in ``func``, in and out
+     - Left inside the block in ``func``
+     - External delay in ``shift``
    * - binary-node link (``bn_*``)
      - ``clk``
      - 470 ps
      - 671 ps
+     - 470 ps
    * - AXI4 write (``axi_*``)
      - ``clk``
      - 590 ps
      - 551 ps
+     - 590 ps
    * - configuration ring (``ring_*``)
      - ``cfg_clk``
      - 4 ns
      - 5.965 ns
+     - 4 ns
+   * - scan chains 0 to 14 (``scan_in``, ``scan_out``)
+     - ``clk``
+     - 588 ps, half a period
+     -
+     - 4 ns
+   * - scan chain 15
+     - ``cfg_clk``
+     - 4 ns
+     -
+     - 4 ns
 
 The share left inside the block is the period less the external delay and the
 35 ps of setup uncertainty.
 Minimum external delays are 0.
 Delays count from the mean clock arrival at the block's port registers.
-The Liberty views include the block's clock insertion delay in their arcs, so
-the top level reads the port timing from the clock pins.
+In ``shift`` ``clk`` runs at 10 ns, so the link and AXI budgets leave ample
+room there.
+The scan ports carry no data in ``func``, and ``scan_en`` and ``test_mode``
+are held at 0 there and at 1 in ``shift``.
 
 The ring ports are registered on both sides, and the hop between two blocks is
 register to register on ``cfg_clk``.
 The top level closes hold on these hops with the ``cfg_clk`` skew that it builds
 between the blocks.
 
-The scan ports are timed in ``shift`` alone.
+``rst_n`` and ``cfg_rst_n`` are asynchronous inputs.
+The block bounds the path from each pin to its synchronizers at one core
+period (1.176 ns) and gives it no hold check.
+
+Scan
+----
+
+The block has 16 scan chains, stitched after placement.
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each
+   * - 0 to 14
+     - ``clk``
+     - 1,642 or 1,643
+   * - 15
+     - ``cfg_clk``
+     - 327
+
+The test controller holds ``test_mode`` and ``scan_en`` at 1, runs both clocks
+at 10 ns and shifts all chains at once, 1,643 cycles to fill the longest.
+Each chain inverts once for every scan flop, whose only output is QN, and the
+scan shift check traces the inversion of each.
+All 16 chains of run 008's final netlist shifted correctly
+(``doc/verification.rst``).
 
 AXI4 use
 --------
@@ -179,29 +344,150 @@ At one node in 8 cycles (five contexts) this becomes 106 million nodes and
 Hand-off views
 --------------
 
+``make views`` writes the views into ``build/views`` from the delivered
+database, which is the leakage ECO's (``build/eco/bvh_emitter.odb``).
+``make views VIEWS_DATABASE=build/final/bvh_emitter.odb`` takes the closed
+design instead, whose GDS lies beside it.
+The views are build outputs and are not committed.
+
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - layout
-   * - LEF
-     - outline, pins, obstructions and the keep-out
-   * - Netlist
-     - Verilog of the final layout, with scan
-   * - Liberty, SS
-     - 0.63 V, 100 C
-   * - Liberty, FF
-     - fast corner, for hold
-   * - SPEF
-     - extracted parasitics
-   * - SDC
-     - constraints of ``func`` and ``shift``
+   * - ``bvh_emitter.gds``
+     - layout, copied from beside the database; the SRAMs are empty cells
+   * - ``bvh_emitter.lef``
+     - outline, pins, supply pins on M8 and M9, one obstruction over the whole
+       outline on the implant layers and M1 to M7, and the keep-out square on
+       M8, M9 and Pad
+   * - ``bvh_emitter.v``
+     - Verilog netlist of the layout, with scan, without taps, fill and decap
+   * - ``bvh_emitter_ss.lib``, ``bvh_emitter_ff.lib``
+     - timing models at SS (0.63 V, 100 C) and FF, mode ``func``
+   * - ``bvh_emitter_ss_clocks.txt``, ``bvh_emitter_ff_clocks.txt``
+     - mean clock arrival of ``clk`` and ``cfg_clk`` at the registers
+   * - ``bvh_emitter_ss.spef``, ``bvh_emitter_ff.spef``
+     - extracted parasitics; the kit has one set of extraction rules, so the
+       two hold the same extraction
+   * - ``bvh_emitter_func.sdc``, ``bvh_emitter_shift.sdc``
+     - the block's constraints of each mode, written out by the timer with the
+       reference pin of the port delays spelled out
 
-``make`` builds them under ``build/``.
-Each Liberty view is written in a session that loads its corner alone, to avoid
-the fast view taking the slow corner's clock-to-output.
+Each Liberty view is written in an OpenROAD session that loads its corner
+alone, because with both corners loaded the fast view takes the slow
+corner's clock-to-output.
+The session reads the block's SDC without its ``set_driving_cell`` lines, so
+that the arcs carry no port driver's delay and the top level times its own.
+The models hold the insertion delay in their arcs and give the clock tree
+path of each clock pin.
+With an ideal clock, OpenSTA moves the block's clock pin back by that clock
+tree path, so the check below propagates the clocks from the block's pins.
+
+* The models are of ``func``.
+  ``scan_en``, ``test_mode`` and the scan ports have no arcs, nor do the
+  constant AXI outputs (``awid``, ``awlen[7:1]``, ``awsize``, ``awburst``,
+  ``awlock``, ``awcache``, ``awprot``, ``awqos``, ``awaddr[5:0]``) and the
+  inputs that are never read (``bn_data[255:232]``, ``axi_bid``).
+* A model cannot carry the 5% derate of the block's own clock tree, so it
+  reads more optimistic than the block's flat timing, most on the inputs of
+  ``clk``.
+  The table compares the check below with flat timing of the netlist, the
+  views' SPEF and the block's SDC without drivers, one corner at a time
+  (run 008).
+  The top level must keep that margin on the ports or time the block flat
+  with its netlist, SPEF and SDC.
+* 591 output-port nets have no or partial parasitics in the SPEF, because
+  the flops that drive them carry the ports' names (run 008).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Setup at SS, model / flat
+     - Hold at SS, model / flat
+     - Hold at FF, model / flat
+   * - ``bn_valid``
+     - 277.6 / 200.2 ps
+     - 114.6 / 51.0 ps
+     - 66.0 / 27.3 ps
+   * - ``axi_awready``
+     - 89.0 / 7.6 ps
+     - 133.9 / 61.1 ps
+     - 49.9 / 6.0 ps
+   * - ``axi_bvalid``
+     - 144.7 / 65.9 ps
+     - 164.0 / 93.5 ps
+     - 65.7 / 23.4 ps
+   * - ``ring_in[0]``
+     - 5,694.5 / 5,661.7 ps
+     - 212.4 / 180.0 ps
+     - 100.1 / 80.6 ps
+   * - ``bn_ready``
+     - 161.8 / 156.0 ps
+     - 480.6 / 428.1 ps
+     - 274.1 / 243.8 ps
+   * - ``axi_awaddr[47]``
+     - 316.8 / 312.7 ps
+     - 219.2 / 196.8 ps
+     - 121.9 / 109.2 ps
+   * - ``axi_bready``
+     - 297.9 / 316.1 ps
+     - 232.2 / 190.4 ps
+     - 124.2 / 100.9 ps
+
+The models are up to 81 ps optimistic for setup and 73 ps for hold on the
+inputs of ``clk``, and up to 52 ps for hold on its outputs.
+With the drivers of the SDC, flat setup slack at ``axi_awready`` reads
+-0.2 ps at SS.
+
+``make check-views`` reads the LEF and each Liberty view into OpenROAD with
+a top of one instance, clocks the outside registers at the block's mean
+arrival and times every port against the budgets above at each corner.
+It fails on a pin that is in one view and not the other, on a port without an
+arc that should have one, and on any negative slack.
+``make check-views-fault`` gives it a copy of the SS model in which
+``bn_ready`` rises 3 ns after the clock, which it must fail.
+
+On run 008's final database the check passed at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - ``bn_*``
+     - 161.8 ps (``bn_ready``)
+     - 88.0 ps
+     - 378.7 ps
+     - 41.6 ps
+   * - ``axi_*``
+     - 89.0 ps (``axi_awready``)
+     - 80.9 ps
+     - 302.8 ps
+     - 25.1 ps
+   * - ``ring_*``
+     - 5,386 ps
+     - 56.9 ps
+     - 5,588 ps
+     - 33.9 ps
+
+The fault run failed as it must (``FAIL bn setup: bn_ready -1846.9 ps``).
+A pass shows that the views are whole and agree and that the ports meet
+their budgets through the models.
+It does not show that they meet them flat, which the comparison above
+contradicts at ``axi_awready``.
+
+The views took 10 to 11 minutes with three sessions at a time on a loaded
+machine, at 2 threads a session: under a minute for the LEF and netlist, 4 to
+6 minutes and 2.6 GB for each model with its SPEF, and 4 to 5 minutes and up
+to 3.6 GB for each SDC.
+Read back onto the final layout at SS, ``bvh_emitter_func.sdc`` gives the
+sign-off slack of run 008 (setup -56.7 ps, hold -44.5 ps).
+No top level has read the views yet.
 
 Estimates
 ---------
@@ -214,6 +500,3 @@ Figures that rest on it are estimates:
 * Liberty arcs of any port whose path passes a macro,
 * the macros' share of power, which the fixed 6 mW and 3 mW figures stand in
   for, and the drop that follows from it.
-
-The cell count of about 50,000 and the outline above are estimates until the
-first synthesis.

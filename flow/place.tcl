@@ -50,6 +50,7 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 # Leaf buffers drive at most 24 scan flops within 30 um, and each level
 # above drives at most 24 buffers within 90 um, until 24 or fewer remain on
 # scan_en. Each buffer stands at the middle of its loads.
+unset_dont_touch [get_nets scan_en]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set scan_net [$block findNet scan_en]
@@ -86,7 +87,6 @@ while {[llength $sinks] > 24} {
     set sinks $loads
     incr level
 }
-unset_dont_touch [get_nets scan_en]
 
 # REPAIR AT SS
 # Every port gets its own buffer, which then drives the top of the

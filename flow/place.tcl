@@ -21,9 +21,20 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # SCAN ENABLE
 # scan_en reaches every one of the 24,965 scan flops. Repair rebuilt the
 # Steiner tree of that net after each buffer that it added, and in a trial
-# placement it was still on that one net after 40 minutes. The net is left
-# alone until placement is done, and then gets a tree of its own below.
-set_dont_touch [get_nets scan_en]
+# placement it was still on that one net after 40 minutes. Held as
+# dont_touch, the net still had its delay reduced afresh after every resized
+# flop. The scan-enable pins therefore wait on an undriven net until
+# placement is done, and then get a tree of their own below.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set scan_net [$block findNet scan_en]
+set waiting_net [odb::dbNet_create $block scan_enable_waiting]
+foreach iterm [$scan_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $waiting_net
+    }
+}
 
 # GLOBAL PLACEMENT
 # The cells fill about half of the free core (GPL-0019 read 49.7% in run
@@ -50,16 +61,10 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 # Leaf buffers drive at most 24 scan flops within 30 um, and each level
 # above drives at most 24 buffers within 90 um, until 24 or fewer remain on
 # scan_en. Each buffer stands at the middle of its loads.
-unset_dont_touch [get_nets scan_en]
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set scan_net [$block findNet scan_en]
 set sinks {}
-foreach iterm [$scan_net getITerms] {
-    if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        lappend sinks [list $iterm $x $y]
-    }
+foreach iterm [$waiting_net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
 }
 set level 0
 while {[llength $sinks] > 24} {
@@ -87,6 +92,11 @@ while {[llength $sinks] > 24} {
     set sinks $loads
     incr level
 }
+foreach sink $sinks {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $scan_net
+}
+odb::dbNet_destroy $waiting_net
 
 # REPAIR AT SS
 # Every port gets its own buffer, which then drives the top of the

@@ -1,5 +1,8 @@
 BUILD ?= build
 NUM_THREADS ?= 4
+# The detailed router's memory peak does not grow with its threads (41.5 GB
+# at 12, 40.3 GB at 8), so it takes the machine's cores with nothing beside it.
+ROUTE_THREADS ?= 14
 PYTHON ?= python3
 SDC ?= constraints/bvh.sdc
 
@@ -137,7 +140,7 @@ $(ROUTE_DIR)/inputs.sha256: $(GRT_DIR)/grt.odb FORCE
 	$(call stamp,flow/route.tcl flow/corners.tcl $< $(GRT_DIR)/grt.guide)
 
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
-	STAGE_DIR=$(ROUTE_DIR) DATABASE=$(GRT_DIR)/grt.odb GUIDES=$(GRT_DIR)/grt.guide \
+	STAGE_DIR=$(ROUTE_DIR) DATABASE=$(GRT_DIR)/grt.odb GUIDES=$(GRT_DIR)/grt.guide NUM_THREADS=$(ROUTE_THREADS) \
 	    $(OPENROAD) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 \
 	    || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
 	@tail -3 $(ROUTE_DIR)/route_drc.rpt
@@ -149,7 +152,7 @@ $(REPAIR_DIR)/inputs.sha256: $(ROUTE_DIR)/route.odb FORCE
 	$(call stamp,flow/repair.tcl flow/corners.tcl flow/reports.tcl $(SDC) $<)
 
 $(REPAIR_DIR)/repair.odb: $(REPAIR_DIR)/inputs.sha256
-	STAGE_DIR=$(REPAIR_DIR) DATABASE=$(ROUTE_DIR)/route.odb SDC=$(SDC) \
+	STAGE_DIR=$(REPAIR_DIR) DATABASE=$(ROUTE_DIR)/route.odb SDC=$(SDC) NUM_THREADS=$(ROUTE_THREADS) \
 	    $(OPENROAD) flow/repair.tcl > $(REPAIR_DIR)/repair.log 2>&1 \
 	    || { tail -20 $(REPAIR_DIR)/repair.log; exit 1; }
 	@cat $(REPAIR_DIR)/timing_summary_before.txt

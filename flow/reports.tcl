@@ -1,3 +1,24 @@
+# PORT REGISTERS
+# Registers that a port of the link, AXI or ring groups reaches or is reached
+# from, as a dictionary of instance names.
+proc port_register_names {} {
+    set names {}
+    foreach port [get_ports {bn_* axi_* ring_*}] {
+        if {[get_property $port direction] eq "input"} {
+            set ends [get_fanout -from $port -flat -endpoints_only]
+        } else {
+            set ends [get_fanin -to $port -flat -startpoints_only]
+        }
+        foreach pin $ends {
+            set inst [get_cells -quiet -of_objects $pin]
+            if {$inst ne ""} {
+                dict set names [get_full_name $inst] 1
+            }
+        }
+    }
+    return $names
+}
+
 # TIMING REPORTS
 # Every stage after the clock tree writes the same reports in func, with the
 # test controls held at 0: setup at SS, hold at both corners, skew, and the
@@ -25,22 +46,8 @@ proc write_timing_reports {out_dir} {
     puts $summary [format "hold_tns_ff_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
 
     # PORT REGISTERS
-    # Registers that a port of the link, AXI or ring groups reaches or is
-    # reached from, with their clock arrival at each corner.
-    set port_registers {}
-    foreach port [get_ports {bn_* axi_* ring_*}] {
-        if {[get_property $port direction] eq "input"} {
-            set ends [get_fanout -from $port -flat -endpoints_only]
-        } else {
-            set ends [get_fanin -to $port -flat -startpoints_only]
-        }
-        foreach pin $ends {
-            set inst [get_cells -quiet -of_objects $pin]
-            if {$inst ne ""} {
-                dict set port_registers [get_full_name $inst] 1
-            }
-        }
-    }
+    # Clock arrival at the registers of the port paths at each corner.
+    set port_registers [port_register_names]
     foreach clock {clk cfg_clk} {
         lassign [::clock_arrival::measure $clock] name pins means
         set arrivals {}

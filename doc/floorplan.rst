@@ -322,8 +322,8 @@ back to back with ``u_fifo_1`` and faces the strip.
 ``place_macro`` puts each macro on the M4 track grid (y a multiple of 48 nm),
 so the north macros end 30 nm below the core edge and the south macros start
 24 nm above it.
-Rows are cut 2 um around every macro, and the same 2 um is the halo of the
-SRAM power grid.
+Rows are cut 2 um around every macro, and the SRAM power grid has a halo of
+1 um, so the core straps reach the first rail beside each macro.
 
 The areas left between the macros are:
 
@@ -442,7 +442,7 @@ The macros draw 6 mW for each 256x256 and 3 mW for each 64x256, 33 mW in all.
 
 We estimate the drop after placement with OpenROAD's analyzer at SS
 (0.63 V), with the macro powers above and the analyzer's default switching
-activity, 92 mW in all.
+activity, 95.5 mW in all (run 009).
 
 .. list-table::
    :header-rows: 1
@@ -451,27 +451,43 @@ activity, 92 mW in all.
      - Worst drop
      - Where
    * - VDD
-     - 14.5 mV (2.30%)
-     - first row above ``u_fifo_1`` and ``u_fifo_2``
+     - 9.4 mV (1.50%)
+     - ingest, around (31, 34) um
    * - VSS
-     - 8.6 mV (1.37%)
-     - ingest, west of the core
+     - 9.2 mV (1.47%)
+     - the same cells
 
-The worst VDD row is the first one above the FIFO macros, where the M5 straps
-of the core grid stop at the 2 um halo, so its rails are fed from the ends of
-the row.
-That leaves 0.7% of the 3% for the top level on VDD, so the row is the first
-place to strengthen, by running the core straps down to the macro edge.
+Until run 008 the worst VDD row was the first one above the FIFO macros
+(9.52% on the final layout of run 008).
+The macro grid's halo of 2 um stopped the M5 straps of the core grid short
+of that row, so its rails were fed only from the ends of the row.
+The halo is now 1 um, which lets the core straps reach the row, and the worst
+drop moved to the busiest cells of the ingest.
 Sign-off takes the activity of the workload run at TT, so its figure will
 differ.
 These figures rest on the typical-only SRAM models and are estimates.
 
-First placement
----------------
+Placement
+---------
 
-The figures below are from the three-context RTL, placed with the SDC of mode
-``func`` at SS, with scan flops, clock gates, 5% OCV, 35 ps of uncertainty and
-ideal clocks.
+Global placement runs at a target density of 0.55 with a padding of one site
+on each side of every cell, timing-driven and routability-driven.
+Run 008 placed at 0.60, which packed the collapse unit into the band under
+the node buffer while the north-east and south-west of the core stayed nearly
+empty, and its first routing round left 3,231 violations in one 43 um square
+there.
+The free core is only about 41% filled by cells, so 0.55 still spreads them
+over most of it.
+The routability pass stopped at its fourth round without reaching its
+target (overflowing tiles 2.1%, top 1% congestion 1.14) and kept its least
+congested snapshot.
+The scan-enable pins wait on an undriven net through global placement, so
+that repair does not buffer a 25,000-pin net with no timing, and get their
+own tree of buffers after the chains are stitched.
+
+The figures below are from run 009, placed with the SDC of mode ``func`` at
+SS, with scan flops, clock gates, 5% OCV, 35 ps of uncertainty and ideal
+clocks.
 The flow writes the layout picture to ``place/place.png`` in its build folder.
 
 .. list-table::
@@ -480,30 +496,37 @@ The flow writes the layout picture to ``place/place.png`` in its build folder.
    * - Figure
      - Value
    * - Placed cells (taps aside)
-     - 90,176, of which 24,965 scan flops
+     - 90,673, of which 24,965 scan flops
    * - Cell area
-     - 15,562 um2, 36.9% of the core outside the macros
+     - 15,401 um2
    * - Utilization with taps and macros
-     - 54.5%
+     - 54%
    * - Vt mix
-     - RVT 29.5%, LVT 70.5%, SLVT 0.0%
+     - RVT 29.5%, LVT 70.4%, SLVT 0.0%
    * - Setup WNS and TNS at SS
-     - +0.2 ps, 0 ps
-   * - Slew, capacitance and fanout misses
-     - none
-   * - Global route overflow (five rounds)
-     - 112 (M6 61, M4 49, M2 1, M3 1), usage 22.9%
-   * - Wire length
-     - 1.10 m
+     - +10.8 ps, 0 ps
+   * - Global route estimate overflow (five rounds)
+     - 144 (M6 128, M4 16), usage 23.7%
+   * - Wire length (global route estimate)
+     - 1.13 m
    * - Scan chains
      - 15 of 1,642 or 1,643 flops on ``clk``, one of 327 on ``cfg_clk``
+   * - Run time
+     - 53 min with 8 threads, 3.7 GB
+
+The estimate's overflow lies along the west edge of ``u_nb_t1_even`` (x 154
+to 184 um, y 107 to 154 um), where the wires of the node buffer's write port
+reach the macro's pins.
+After the clock tree the stage's own global route (``flow/grt.tcl``, with its
+layer adjustments) ends with no overflow (run 009).
 
 Density
 ~~~~~~~
 
 * The ingest fills the west column and the area west of the treelet 0 pair.
 * The collapse engine fills the band under the pairs from the ingest to
-  the middle of the core, and its read path climbs into both channels, with
+  the middle of the core and, at density 0.55, reaches down to the south
+  edge west of the FIFO macros. Its read path climbs into both channels, with
   the node-buffer logic beside the macros.
 * The quantizer sits in the band east of the middle, next to ``u_fifo_0``,
   and the assembler lies in the FIFO channel and along the top of the FIFO
@@ -517,9 +540,10 @@ Density
 Congestion
 ~~~~~~~~~~
 
-All but three of the 109 overflowing cells of the global route lie between
+In the first placement (run 004), all but three of the 109 overflowing cells
+of the global route lay between
 x 140 and 200 um and y 100 and 180 um, over ``u_nb_t1_even`` and beside the
-keep-out.
+keep-out, and run 009's estimate still puts most of its overflow there.
 Between the node-buffer macros the keep-out blocks every layer, and over them
 M1 to M4 are blocked, so east-west wires at that height have only M6, which
 the straps already take 14% of.
@@ -540,7 +564,8 @@ the read registers.
 Worst paths
 ~~~~~~~~~~~
 
-Before timing repair, nine endpoints missed setup by up to 74 ps.
+In the first placement (run 004), nine endpoints missed setup by up to
+74 ps before timing repair.
 One round of ``repair_timing`` at SS closed them by moving 18 cells to a
 faster Vt and upsizing one.
 The worst paths left are in the assembler:

@@ -26,7 +26,7 @@ the AXI writer in the east.
 | Hold at FF | >= 0 | -0.062 ns, TNS -10.99 ns (sign-off, extracted) | 008, e167c0c |
 | Node interval | max(8, 36 / CONTEXTS) = 12 cycles | 6.917 (workload), 10.452 (full nodes) | bench, b9e2776 |
 | Contexts | 3 to 5 | 3 | 001 |
-| Placed cells | about 50,000 (estimate) | 104,339 after the clock tree and hold repair (taps, fill and macros aside) | 008, e167c0c |
+| Placed cells | about 50,000 (first estimate); planned size corrected to 94,007 synthesized cells at CONTEXTS = 3, by unit in doc/floorplan.rst | 104,339 after the clock tree and hold repair (taps, fill and macros aside) | 008, e167c0c |
 | Utilization at the floorplan | 54% | 54.0% | 007, b983fa3 |
 | Outline | 2:1, long side east-west | 343.98 x 171.99 um die | 007, b983fa3 |
 | Keep-out | 24 x 24 um at 40% / 60%, all layers | no cell or supply shape inside; 57 signal wire and via shapes, up to 9.9 um deep (scripts/check_floorplan.py on the final DEF) | 008, 4b2e814 |
@@ -36,7 +36,7 @@ the AXI writer in the east.
 | Routing and DRC | no violation | 28,724 router violations after one round; sign-off: 18,166 router violations, 2,049 shorts, no open net; 1,338 DRC markers of 19 rules in 126 of 630 windows; LVS 692 shorts | 008, e167c0c |
 | Static IR drop | 3% per rail | not judged by sign-off, whose power run could not read its parasitics; the flow's own estimate (`make ir`, default activity) reads VDD 9.52% in one row north of the FIFO macros, VSS 1.42% | 008, 6b46a99 |
 | Line and branch coverage | 90% | 99.8% of lines, 99.3% of branches (passes in run 008 and CI) | CI, f52fdc5 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | CI, f52fdc5 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | mutants check, c40334b |
 | Leakage at FF, before and after recovery | reported | 0.94 mW before recovery (0.90 mW of it the SRAMs' typical view), default activity; no recovery yet | 008, e167c0c |
 
 The design is not signed off.
@@ -76,8 +76,12 @@ OpenROAD-flow-scripts' ASAP7 platform at `$FLOW_HOME/platforms/asap7`.
 | `make ci` | the test command: model self-test, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement (without timing-driven placement), the floorplan check and `signoff run --early` on the placed database |
 | `make signoff` | the whole flow from synthesis to GDS, then `signoff run signoff/bvh.toml` in both modes (`func`, `shift`) at SS and FF, then the project's own checks: scan shift through every chain, the four-state reset simulation, the floorplan check, the Vt mix and the clock arrival at the port registers on the final layout |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `final` | the flow stage by stage, each with its database under `build/`; a stage reruns only when the content of one of its inputs changes |
+| `make repair` | the post-route repair stage: slew, capacitance, setup and hold on the extracted routing, then an incremental route of the changed nets and fill |
 | `make ir` | the flow's own static IR drop estimate on the final layout, at SS with default activity |
-| `make scan-shift-fault`, `check-floorplan-fault`, `check-vt-fault`, `xcheck-fault` | each own check on a broken copy of its input, which it must fail |
+| `make units` | a second synthesis that keeps the hierarchy, and the size of each unit |
+| `make buffer-report` | the buffers of the final layout by purpose (clock tree, scan enable, ports, slew and fanout, setup, hold) |
+| `make views`, `make check-views` | the hand-off views (GDS, LEF, netlist, Liberty and SPEF at SS and FF, SDC of each mode) and their check in a top of one instance |
+| `make scan-shift-fault`, `check-floorplan-fault`, `check-vt-fault`, `xcheck-fault`, `xcheck-gate-fault`, `buffer-report-fault`, `check-views-fault` | each own check on a broken copy of its input, which it must fail |
 | `python3 model/gen_cases.py` | regenerates the test cases under `tests/cases/` |
 
 `.ci/run` calls `make ci`.

@@ -35,13 +35,17 @@ proc net_pins {block} {
         set places {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend places "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]@[[$inst getMaster] getName]"
+            lappend places "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]@[$inst getOrient]@[[$inst getMaster] getName]"
         }
         dict set pins [$net getName] [lsort $places]
     }
     return $pins
 }
 set pins_before [net_pins $block]
+set masters_before {}
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 
 # REPAIR
 # Slew and capacitance first, then setup at SS and hold at FF. The margins
@@ -52,8 +56,24 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_utilization 70
+
+# LEGALIZATION
+# Cells that repair left alone are locked, so that only new and resized cells
+# move and the wires of the rest stay as routed.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+        && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "[llength $locked] cells locked for legalization"
 detailed_placement
-optimize_mirroring
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose -report_file_name $out_dir/check_placement.rpt
 
 set touched 0

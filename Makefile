@@ -231,6 +231,86 @@ buffer-report-fault: $(FINAL_DIR)/$(TOP).odb
 	    || { echo "the buffer report passed a broken database" >&2; exit 1; }
 	test `grep -c "BUFFER REPORT FAIL" $(FINAL_DIR)/buffer_fault.log` -eq 2
 
+# LEAKAGE ECO
+# Threshold swaps on the closed database, which keep every wire. The swap
+# counts on each LVT and SLVT cell having the pins and obstructions of its
+# RVT twin, so the footprint check runs first and stops the ECO if it fails.
+# ECO_DATABASE can point at another closed database with its SPEF beside it,
+# which make then takes as it is.
+ECO_DIR := $(BUILD)/eco
+ECO_DATABASE ?= $(FINAL_DIR)/$(TOP).odb
+ECO_SPEF := $(ECO_DATABASE:.odb=.spef)
+ECO_SCRIPTS := eco/session.tcl eco/figures.tcl
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/bvh_eco
+ECO_RUN = STAGE_DIR=$(1) DATABASE=$(ECO_DATABASE) SPEF=$(ECO_SPEF) SDC=$(SDC) $(OPENROAD) $(2) > $(1)/$(3).log 2>&1
+
+.PHONY: eco eco-footprints eco-recover eco-fault eco-footprints-fault
+eco: $(ECO_DIR)/$(TOP).gds
+	@cat $(ECO_DIR)/summary.txt
+	$(PYTHON) scripts/check_vt.py --def $(ECO_DIR)/$(TOP).def --min-rvt 30
+
+$(ECO_DIR)/inputs.sha256: $(ECO_DATABASE) FORCE
+	$(call stamp,eco/vt_swap.tcl $(ECO_SCRIPTS) $(SDC) $< $(ECO_SPEF))
+
+eco-footprints: $(ECO_DIR)/footprints.log
+
+$(ECO_DIR)/footprints.log: eco/footprints.tcl $(KIT_LEFS)
+	@mkdir -p $(@D)
+	LEF_FILES="$(KIT_LEFS)" $(OPENROAD) eco/footprints.tcl > $@ 2>&1 || { grep FOOTPRINT $@; tail -5 $@; exit 1; }
+	@grep "FOOTPRINT PASS" $@
+
+$(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha256 $(ECO_DIR)/footprints.log $(LIB_DIR)/unpacked
+	$(call ECO_RUN,$(ECO_DIR),eco/vt_swap.tcl,vt_swap) || { tail -20 $(ECO_DIR)/vt_swap.log; exit 1; }
+
+# Streamed from the ECO's own DEF with a layer file made for its folder,
+# since KLayout finds the LEFs from the DEF's folder.
+$(ECO_DIR)/$(TOP).gds: $(ECO_DIR)/$(TOP).odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(ECO_DIR)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $$(realpath $(ECO_DIR))
+	GDS_ALLOW_EMPTY='fakeram7_.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$$(realpath $(ECO_DIR)/$(TOP).def) \
+	    -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_DIR)/klayout.lyt \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+
+# OpenROAD's own power recovery on the same database and SPEF, for
+# comparison with the swap. It writes figures only, no database.
+ECO_RECOVER_DIR := $(ECO_DIR)/recover_power
+eco-recover: $(ECO_DATABASE) $(LIB_DIR)/unpacked
+	@mkdir -p $(ECO_RECOVER_DIR)
+	$(call ECO_RUN,$(ECO_RECOVER_DIR),eco/recover_power.tcl,recover_power) \
+	    || { tail -20 $(ECO_RECOVER_DIR)/recover_power.log; exit 1; }
+	@cat $(ECO_RECOVER_DIR)/summary.txt
+
+# The ECO must fail when its swaps are not taken back: a copy of the script
+# with no take-back pass swaps every cell with positive slack in one round.
+ECO_FAULT_DIR := $(ECO_DIR)/fault
+eco-fault: $(ECO_DATABASE) $(LIB_DIR)/unpacked
+	@mkdir -p $(ECO_FAULT_DIR)
+	sed -e 's/^set repair_passes .*/set repair_passes 0/' -e 's/^set thresholds .*/set thresholds [list 0]/' \
+	    eco/vt_swap.tcl > $(ECO_FAULT_DIR)/vt_swap.tcl
+	! cmp -s eco/vt_swap.tcl $(ECO_FAULT_DIR)/vt_swap.tcl
+	if $(call ECO_RUN,$(ECO_FAULT_DIR),$(ECO_FAULT_DIR)/vt_swap.tcl,vt_swap); then \
+	    echo "the ECO passed swaps that were never taken back" >&2; exit 1; \
+	fi
+	grep -E "endpoints below|^ECO FAIL" $(ECO_FAULT_DIR)/vt_swap.txt
+	grep "endpoints below the max margin at slow" $(ECO_FAULT_DIR)/vt_swap.txt
+
+# The footprint check must fail on a copy of the SLVT LEF in which pin A of
+# INVx1_ASAP7_75t_SL is longer than on its RVT twin, and name that cell alone.
+eco-footprints-fault:
+	@mkdir -p $(ECO_FAULT_DIR)
+	sed '/^MACRO INVx1_ASAP7_75t_SL$$/,/^END INVx1_ASAP7_75t_SL$$/s/RECT 0.018 0.126 0.078 0.144/RECT 0.018 0.126 0.096 0.144/' \
+	    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef > $(ECO_FAULT_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+	! cmp -s $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ECO_FAULT_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+	if LEF_FILES="$(subst $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL,$(ECO_FAULT_DIR)/asap7sc7p5t_28_SL,$(KIT_LEFS))" \
+	    $(OPENROAD) eco/footprints.tcl > $(ECO_FAULT_DIR)/footprints.log 2>&1; then \
+	    echo "the footprint check passed a differing pin" >&2; exit 1; \
+	fi
+	grep "FOOTPRINT FAIL" $(ECO_FAULT_DIR)/footprints.log
+	test `grep -c "differs from" $(ECO_FAULT_DIR)/footprints.log` -eq 1
+	grep -x "FOOTPRINT FAIL INVx1_ASAP7_75t_SL differs from INVx1_ASAP7_75t_R in size, pins or obstructions" \
+	    $(ECO_FAULT_DIR)/footprints.log
+
 # HAND-OFF VIEWS
 # Built from the delivered database, the leakage ECO's. VIEWS_DATABASE can
 # point at another, such as build/final/bvh_emitter.odb, whose GDS lies
@@ -395,8 +475,9 @@ scan-shift-fault: $(SCAN_DIR)/place.v
 # SIGN-OFF
 # The command judges the final layout in both modes at SS and FF. The
 # project's own scripts then cover scan shift, the reset simulation and the
-# targets that the command does not measure. Every one runs even when an
-# earlier one fails.
+# targets that the command does not measure. The leakage ECO is then built
+# with its Vt check and judged against its own configuration. Every one runs
+# even when an earlier one fails.
 SIGNOFF_OUT := $(BUILD)/signoff/bvh
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_ARGS ?=
@@ -407,6 +488,9 @@ signoff: final
 	signoff run signoff/bvh.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(BUILD)/signoff_bvh.log 2>&1 || status=1; \
 	tail -60 $(BUILD)/signoff_bvh.log; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco || status=1; \
+	signoff run signoff/bvh_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(BUILD)/signoff_bvh_eco.log 2>&1 || status=1; \
+	tail -60 $(BUILD)/signoff_bvh_eco.log; \
 	exit $$status
 
 own-checks: final

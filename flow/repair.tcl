@@ -76,6 +76,27 @@ foreach inst $locked {
 }
 check_placement -verbose -report_file_name $out_dir/check_placement.rpt
 
+# NETS WITH ROUTING VIOLATIONS
+# The route stage can end with a few violations that its later rounds no
+# longer clear. The wires of their nets are removed with those of the
+# repaired nets, so that the incremental route takes them afresh.
+set violation_nets {}
+set channel [open [file join [file dirname $::env(DATABASE)] route_drc.rpt]]
+while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*srcs:} $line]} {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                puts "WARNING: no net $name of the route stage's violations in the database"
+            } elseif {[$net getSigType] ni {POWER GROUND}} {
+                dict set violation_nets $name 1
+            }
+        }
+    }
+}
+close $channel
+puts "[dict size $violation_nets] nets with routing violations are routed again"
+
 set touched 0
 set pins_after [net_pins $block]
 foreach net [$block getNets] {
@@ -83,7 +104,8 @@ foreach net [$block getNets] {
     if {![dict exists $pins_after $name]} {
         continue
     }
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]} {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]
+        || [dict exists $violation_nets $name]} {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire

@@ -8,10 +8,12 @@ read_guides $::env(GUIDES)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # DETAILED ROUTE
-# The router runs every round to the end. In run 008 its first round on a
-# placement at density 0.60 left 30,055 violations, and the second round ran
-# too slowly to finish; the placement is now spread to the real utilization.
-detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
+# On the spread placement the violations fall from 28,515 after the first
+# round to 2 after the sixth (run 010). In that run a worker of round 60 then
+# ran alone for over 30 minutes on the last violation, so the router stops
+# after round 30 and the post-route repair routes the nets of whatever
+# violation remains.
+detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1 -droute_end_iter 30
 
 # ANTENNAS
 # The kit's technology LEF carries no antenna rules, so this check has

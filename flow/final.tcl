@@ -7,6 +7,24 @@ read_db $::env(DATABASE)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
+# NET NAMES
+# A net that bears an instance's name loses its parasitics in every SPEF
+# reader, since a node such as scan_enable_0_174:270 reads as pin 270 of the
+# instance. Run 010 placed 1,132 scan-enable buffers whose output nets had
+# their names, so any such net is renamed here, before extraction.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        if {![$net rename ${name}_net]} {
+            error "net $name could not be renamed"
+        }
+        incr renamed
+    }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # DATABASE, DEF AND NETLIST
 # Written before extraction, which drops the router's patches.
 write_db $out_dir/$top.odb

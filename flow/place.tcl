@@ -75,7 +75,7 @@ while {[llength $sinks] > 24} {
     foreach group [split_groups $sinks 24 $span] {
         set name "scan_enable_${level}_$index"
         set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         [$buffer findITerm A] connect $scan_net
         [$buffer findITerm Y] connect $net
         foreach sink $group {

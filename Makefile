@@ -149,10 +149,10 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
 # Slew, setup and hold on the extracted routing, then an incremental route
 # of the nets that repair changed.
 $(REPAIR_DIR)/inputs.sha256: $(ROUTE_DIR)/route.odb FORCE
-	$(call stamp,flow/repair.tcl flow/corners.tcl flow/reports.tcl $(SDC) $<)
+	$(call stamp,flow/repair.tcl flow/corners.tcl flow/reports.tcl $(SDC) $< $(ROUTE_DIR)/route.spef)
 
 $(REPAIR_DIR)/repair.odb: $(REPAIR_DIR)/inputs.sha256
-	STAGE_DIR=$(REPAIR_DIR) DATABASE=$(ROUTE_DIR)/route.odb SDC=$(SDC) NUM_THREADS=$(ROUTE_THREADS) \
+	STAGE_DIR=$(REPAIR_DIR) DATABASE=$(ROUTE_DIR)/route.odb SPEF=$(ROUTE_DIR)/route.spef SDC=$(SDC) NUM_THREADS=$(ROUTE_THREADS) \
 	    $(OPENROAD) flow/repair.tcl > $(REPAIR_DIR)/repair.log 2>&1 \
 	    || { tail -20 $(REPAIR_DIR)/repair.log; exit 1; }
 	@cat $(REPAIR_DIR)/timing_summary_before.txt

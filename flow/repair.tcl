@@ -15,12 +15,10 @@ read_sdc $::env(SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # EXTRACTED PARASITICS
-# Repair works on the routed wires as the final stage extracts them. Nets
-# that repair changes are estimated from their placement until routed again.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/routed.spef
-read_spef -corner slow $out_dir/routed.spef
-read_spef -corner fast $out_dir/routed.spef
+# Repair works on the route stage's extraction of the routed wires. Nets that
+# repair changes are estimated until routed again.
+read_spef -corner slow $::env(SPEF)
+read_spef -corner fast $::env(SPEF)
 write_timing_reports $out_dir
 file rename -force $out_dir/timing_summary.txt $out_dir/timing_summary_before.txt
 

@@ -29,3 +29,10 @@ filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 check_placement -verbose -report_file_name $out_dir/check_placement.rpt
 global_connect
 write_db $out_dir/route.odb
+
+# EXTRACTION
+# For the repair stage, which must not extract in its own session: extraction
+# drops the router's patches, and the incremental route then met 1.4 million
+# violations in its first round (run 010).
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/route.spef

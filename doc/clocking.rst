@@ -269,60 +269,62 @@ delay is 0.
 Clock tree as built
 -------------------
 
-``flow/cts.tcl`` builds one tree for each clock root and clock-gate output,
-315 in all, with LVT buffers from BUFx4 to BUFx12 and clock wires estimated on
-M5.
-The tree builder puts the ungated registers of ``clk`` on a register tree of
-their own (``clk_regs``, 6,829 sinks) and balances it against the gated
-branches with a chain of delay buffers near the root.
+``flow/cts.tcl`` first copies every clock gate until each copy drives at most
+16 flops within 24 um, and places the copy at the middle of its flops.
+The 312 gates of the RTL become 2,512 ICGx5 cells (runs 009 and 010).
+The tree builder then builds one tree for each clock root, with LVT buffers
+from BUFx4 to BUFx12 and clock wires estimated on M5.
+For ``clk`` it makes two H-trees that it balances against each other, one to
+the 2,812 gate copies and plain sinks (``clk``, 703 leaf buffers, depth 7) and
+one to the 6,856 ungated registers (``clk_regs``, 436 leaf buffers, depth 6 to
+7).
+The gate copies stand at the leaves beside the registers' leaf buffers, so the
+two trees meet with no delay buffer, where run 008's tree needed seven BUFx12
+cells (192 ps) at the root of the register tree.
 
 The SRAM clock pins come off their net before the build.
 Afterwards each joins a leaf net of the register tree within 50 um of its
 pin, the one whose mean arrival at SS is closest to the mean arrival at the
 registers that drive the macro's inputs.
-On a tree of its own the builder would clock the macros well before those
-registers, and the nearest leaf alone put the FIFO macros 155 ps late (run
-005).
+The node-buffer macros find such a leaf within 4 ps, the FIFO macros only
+within 58 to 61 ps.
 
-Run 007 measured on its global-route parasitics, and run 008 on the
-extracted layout of the same tree:
+Figures after the tree and its repair on placement parasitics (CTS), and on
+the global route (GRT), in run 010; run 009 gave the same:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Budget
-     - Run 007
-     - Run 008
+     - CTS
+     - GRT
    * - Mean register arrival of ``clk`` at SS / FF
-     - 300 ps at SS
-     - 521 ps / 319 ps
-     - 501 ps / 309 ps
+     - 400 ps at SS
+     - 368.5 ps / 234.2 ps
+     - 359.1 ps / 223.0 ps
    * - Port registers of ``clk``, furthest from the mean, SS / FF
-     - 30 ps
-     - 77 ps / 56 ps
-     - 89 ps / 65 ps
+     - 58.8 ps
+     - 86.4 ps / 69.2 ps
+     - 76.1 ps / 56.9 ps
    * - Port registers of ``cfg_clk``, furthest from the mean, SS / FF
-     - 30 ps
-     - 2.8 ps / 2.9 ps
-     - 2.8 ps / 2.6 ps
+     - 58.8 ps
+     - 4.6 ps / 2.7 ps
+     - 4.4 ps / 2.7 ps
    * - Hold buffers inserted after the tree
-     - none planned
-     - 1,780
-     - 1,780
+     -
+     - 1,096
+     -
 
-The delay chain at the root of the register tree is seven BUFx12 cells
-(``delaybuf_55_clk`` to ``delaybuf_61_clk``), about 190 ps at SS in run 008,
-nearly all of the 201 ps by which the mean exceeds its budget, spent on the
-balance against the gated branches.
-
-The insertion delay is almost twice the budget, because every gated register
-sits below its gate's own tree of four or five levels and the register tree
-is delayed to match.
-On the placement parasitics of the routed database, 125 port registers of
-``clk`` lie more than 30 ps from the mean at SS.
-Nearly all are AXI writer registers near the east edge (up to 83 ps late,
-behind ``axi_awready``, ``axi_awaddr`` and ``axi_bvalid``), and a few are ingest
-registers behind ``bn_valid`` (36 ps late).
-Their leaves are the latest of the tree, and we have not yet traced why.
-Both misses stand in ``signoff/pending`` with the sign-off figures.
+The mean insertion delay now meets its budget.
+The port registers of ``clk`` do not.
+Their arrivals span 358 to 455 ps at SS, and 119 of the 877 lie more than
+58.8 ps after the mean, nearly all AXI writer registers in the south-east
+corner of the core.
+They hang on the deepest paths of the register tree.
+``-repair_clock_nets`` put buffers on five long wires, three of them between
+branch points and the leaf buffers of these registers (60 to 160 um), and two
+of those leaf buffers also carry the FIFO macros' clock pins over 30 to 50 um
+of wire.
+The tree options tried against this are listed in runs 009 and 010, and the
+miss stands in ``signoff/pending``.

@@ -140,3 +140,115 @@ The stage had extracted the database in the same session before routing, and
 extraction drops the router's patches; we take that for the cause.
 The route stage now writes its own SPEF after its database, and the repair
 stage reads it (commit 5dda81a); that has not yet run.
+
+The stage was tried again beside the sign-off run with that change, on a copy
+of the final database (whose nets carry the new names) and its SPEF, with 3
+threads and its memory held to 25 GB by ``ulimit -v`` so that it could not
+starve the sign-off.
+Repair made the same changes, and the incremental route had 0 violations at
+10% of its first round, against 1,436,120 before; it then stopped on the
+memory limit (24.6 GB, ``Error: out of memory``).
+The router's memory follows the size of the design rather than the work
+left, so the stage needs the machine to itself, as the route stage does.
+
+Final stage and sign-off
+------------------------
+
+With no repaired database in time for the sign-off, the final stage of
+commit c281a5a ran by hand on the route stage's database (``flow/final.tcl``
+with ``DATABASE=build/route/route.odb``, 8 threads), and its GDS and picture
+with the Makefile's commands.
+It renamed the 1,132 scan-enable nets, and its SPEF read without a lost node.
+``signoff run signoff/bvh.toml -j 12 --record`` then judged the layout in
+/work/run010, where the lock is compared, from 21:19 to 22:02::
+
+    SIGNOFF FAIL bvh (not signed off): 18 passed; failed: rtl, power, ir, drc, lvs, parasitics;
+    open: routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Each of the six failures is ``nothing fails under the pending row ...:
+remove the row``: those checks pass, and their rows are gone from
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 008
+     - Run 010
+   * - routing
+     - 18,166 router violations, 2,049 shorts
+     - 1 (M6 metal spacing, ``clknet_1_1_0_clk_regs`` against the
+       obstructions at (149.843, 112.208) um)
+   * - drc, lvs
+     - 19 rules fail; 692 shorts
+     - pass
+   * - parasitics, power, ir
+     - 591 nets without parasitics; power and drop not run
+     - pass; 87.3 mW at the workload's activity, drop 6.06 mV (0.87%)
+       on VDD and 6.08 mV (0.87%) on VSS
+   * - rtl
+     - 613 registers differ
+     - pass (1 of 77,787 compare points on 20,000 random cycles)
+   * - setup at SS
+     - -56.7 ps, 408 endpoints, -6.27 ns
+     - -46.2 ps, 303 endpoints, -4.67 ns
+   * - hold at SS / TT / FF
+     - -44.5 / -53.5 / -61.9 ps, 725 endpoints at FF
+     - -11.9 / -8.5 / -9.1 ps, 13 endpoints at FF
+   * - slew over 320 ps, SS / TT / FF
+     - 610 / 149 / 83 pins, worst 627 ps
+     - 1,253 / 714 / 695 pins, worst 872 ps
+   * - clk port registers from the mean, SS / TT / FF
+     - 89.4 / 73 / 39 ps
+     - 73.6 / 61.1 / within 58.8 ps
+   * - clock slew at TT
+     - 137 ps on 51 pins
+     - 91.7 ps on 11 pins
+
+Setup, hold and slew are those of the layout before its post-route repair.
+The worst slews are the loads of ``place7588``, a BUFx5 from placement's
+repair that drives 16 pins; the repair stage's ``repair_design`` fixed 389
+such nets on its estimate.
+
+The project's own checks on the final layout (run by hand with the
+Makefile's commands): scan shift through all 16 chains passes (3,414
+cycles), the four-state reset simulation passes, the floorplan check passes
+(no shape in the keep-out), the Vt mix passes (RVT 32.9%, LVT 66.9%, SLVT
+0.1%), and the clock arrival fails at 73.6 ps.
+A CI dry run (``.ci/run`` in a clean clone of d6ca583 with an empty home and
+``SIGNOFF_JOBS=6``) passed in 13.9 minutes beside the sign-off run.
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Time
+   * - synthesis, floorplan, grid
+     - 8
+     - 2.1, 0.3 and 2.0 min
+   * - placement
+     - 8
+     - 40 min
+   * - clock tree and repair
+     - 8
+     - 9 min
+   * - global route and repair
+     - 8
+     - 12.7 min
+   * - detailed route (second stage, 31 rounds, fill)
+     - 14
+     - 50 min
+   * - final stage, GDS and picture
+     - 8
+     - 5.5 min
+   * - sign-off command
+     - 12 jobs
+     - 43 min
+
+From synthesis to the verdict, 2 hours 45 minutes without the repair stage.
+The first route stage's 110 minutes, stopped in round 60, and the repair
+stage's two tries come on top.

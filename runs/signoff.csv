@@ -2,16 +2,18 @@ name,figure,value
 bvh,bench_contexts,3
 bvh,bench_full_node_cycles,10.452
 bvh,bench_node_cycles,6.917
-bvh,cell_area_um2,17315.8
+bvh,cell_area_um2,17258.4
 bvh,core_area_um2,58051.3
 bvh,die_area_um2,59161.1
 bvh,excepted_endpoints,512
 bvh,exceptions,8
-bvh,hold_slack_ns,-0.061896
+bvh,full_node_rate_excess_cycles,-1.548
+bvh,hold_slack_ns,-0.011912
 bvh,max_delays_ns,1.176
 bvh,node_rate_excess_cycles,-5.083
 bvh,period_ns,1.176
-bvh,setup_slack_ns,-0.05674
-bvh,synth_cells,94007
-bvh,timed_endpoints,105384
-bvh,wire_length_um,971160
+bvh,power_mw,87.3279
+bvh,setup_slack_ns,-0.046164
+bvh,synth_cells,94140
+bvh,timed_endpoints,110408
+bvh,wire_length_um,1.02194e+06

@@ -9,54 +9,58 @@ port.
 The block is one flat hard macro in ASAP7 with seven SRAM macros, built for
 850 MHz (1.176 ns) at SS (0.63 V, 100 C) with hold at FF.
 
-![Routed design, run 008](doc/images/bvh_layout.png)
+![Routed design, run 010](doc/images/bvh_layout.png)
 
-The picture is drawn by `flow/layout_image.py` from the final DEF of run 008
-without fill, cells coloured by unit (wires are not drawn; the placement is
-that of run 007): the node-buffer macros along the north edge with the monitor keep-out
-(red) between the pairs, the FIFO macros on the south edge, the ingest in the
-west, the contexts and the collapse unit in the band under the node buffer and
-the AXI writer in the east.
+The picture is drawn by `flow/layout_image.py` from the final DEF of run 010
+without fill, cells coloured by unit (wires are not drawn): the node-buffer
+macros along the north edge with the monitor keep-out (red) between the
+pairs, the FIFO macros on the south edge, the ingest in the west, the
+contexts and the collapse unit in the middle band, the quantizer and
+assembler east of it and the AXI writer in the east.
 
 ## Targets and results
 
+Sign-off figures are from `signoff run signoff/bvh.toml` on the final
+database of run 010 (commit c281a5a for the final stage; the layout of commit
+54e1b56), which was routed but not repaired after routing.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, setup | 1.176 ns, WNS >= 0 | -0.057 ns, TNS -6.27 ns (sign-off, extracted) | 008, e167c0c |
-| Hold at FF | >= 0 | -0.062 ns, TNS -10.99 ns (sign-off, extracted) | 008, e167c0c |
+| Core clock at SS, setup | 1.176 ns, WNS >= 0 | -0.046 ns, TNS -4.67 ns on 303 endpoints (sign-off) | 010, c281a5a |
+| Hold at every corner | >= 0 | -0.012 ns at SS, -0.009 ns at TT and FF, 13 endpoints at FF (sign-off) | 010, c281a5a |
 | Node interval | max(8, 36 / CONTEXTS) = 12 cycles | 6.917 (workload), 10.452 (full nodes) | bench, b9e2776 |
 | Contexts | 3 to 5 | 3 | 001 |
-| Placed cells | about 50,000 (first estimate); planned size corrected to 94,007 synthesized cells at CONTEXTS = 3, by unit in doc/floorplan.rst | 104,339 after the clock tree and hold repair (taps, fill and macros aside) | 008, e167c0c |
-| Utilization at the floorplan | 54% | 54.0% | 007, b983fa3 |
-| Outline | 2:1, long side east-west | 343.98 x 171.99 um die | 007, b983fa3 |
-| Keep-out | 24 x 24 um at 40% / 60%, all layers | no cell or supply shape inside; 57 signal wire and via shapes, up to 9.9 um deep (scripts/check_floorplan.py on the final DEF) | 008, 4b2e814 |
-| SLVT share | at most 25% of cells | 0.3% | 008, e167c0c |
-| RVT share after recovery | at least 30% of cells | 36.0% before any recovery; leakage ECO not built | 008, e167c0c |
-| Clock arrival (own budget) | mean 300 ps at SS, port registers within 30 ps | 500.9 ps, 89.4 ps (extracted) | 008, e167c0c |
-| Routing and DRC | no violation | 28,724 router violations after one round; sign-off: 18,166 router violations, 2,049 shorts, no open net; 1,338 DRC markers of 19 rules in 126 of 630 windows; LVS 692 shorts | 008, e167c0c |
-| Static IR drop | 3% per rail | not judged by sign-off, whose power run could not read its parasitics; the flow's own estimate (`make ir`, default activity) reads VDD 9.52% in one row north of the FIFO macros, VSS 1.42% | 008, 6b46a99 |
+| Placed cells | about 50,000 (first estimate); planned size corrected to 94,007 synthesized cells at CONTEXTS = 3, by unit in doc/floorplan.rst | 102,065 after the clock tree and hold repair (taps, fill and macros aside), 15,698 of them buffers | 010, 3613da2 |
+| Utilization at the floorplan | 54% | 54.0% | 010, 3613da2 |
+| Die area | 58,600 to 59,750 um2, 2:1, long side east-west | 343.98 x 171.99 um = 59,161 um2 | 010, 3613da2 |
+| Keep-out | 24 x 24 um at 40% / 60%, all layers | no shape of any layer inside (scripts/check_floorplan.py on the final DEF) | 010, c281a5a |
+| SLVT share | at most 25% of cells | 0.1% | 010, c281a5a |
+| RVT share after recovery | at least 30% of cells | 32.9% before any recovery; the leakage ECO has not run on a closed database | 010, c281a5a |
+| Clock arrival (own budget) | mean 400 ps at SS, port registers within 58.8 ps | 343.7 ps; 73.6 ps at SS, 61.1 ps at TT (sign-off) | 010, c281a5a |
+| Clock slew at TT | 60 ps | 91.7 ps on 11 clock pins in the AXI writer's corner (sign-off) | 010, c281a5a |
+| Slew at SS | 320 ps | 1,253 pins over, worst 872 ps (sign-off, before post-route repair) | 010, c281a5a |
+| Routing and DRC | no violation | 1 router violation (M6 metal spacing between a clock net and a macro's obstructions); DRC and LVS pass (sign-off) | 010, c281a5a |
+| Static IR drop | 3% per rail | VDD 6.06 mV (0.87%), VSS 6.08 mV (0.87%) at the workload's activity (sign-off) | 010, c281a5a |
 | Line and branch coverage | 90% | 99.8% of lines, 99.3% of branches (passes in run 008 and CI) | CI, f52fdc5 |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | mutants check, c40334b |
-| Leakage at FF, before and after recovery | reported | 0.94 mW before recovery (0.90 mW of it the SRAMs' typical view), default activity; no recovery yet | 008, e167c0c |
+| Leakage at FF, before and after recovery | reported | 0.943 mW at FF and 1.66 mW at SS before recovery, 0.902 mW of each the SRAMs' typical view (final stage, default activity); the ECO's swap has not yet run | 010, c281a5a |
 
 The design is not signed off.
-Run 008 took the level from a clean clone to GDS and a full sign-off verdict
-in both modes, `func` and `shift`, at SS, TT and FF: SIGNOFF FAIL.
-Its misses are listed in `signoff/pending` with their figures; the other
-failures were pending rows under which nothing failed any more, and the
-structure and crossing entries that the run asked for, which since pass
-(`signoff run --only structure,crossings` on the same layout).
-With the renewed list a new run of that layout is expected to read SIGNOFF
-OPEN; that run has not been made.
+Run 010 took the level from a clean clone through a detailed route that
+converged (28,515 violations after the first round, 1 after round 30) to GDS
+and a full sign-off verdict in both modes, `func` and `shift`, at SS, TT and
+FF.
+Equivalence, the `rtl` check, gate simulation, LVS, DRC, parasitics, power
+and IR drop, placement, the grid, macros, constraints and crossings pass.
+Setup and hold, slew and the clock checks stay open (`signoff/pending`).
+The post-route repair stage is written and fixed on its estimate the setup,
+hold and slew misses of this layout, but its incremental route has not yet
+finished (runs/010): its first try extracted in the same session, which drops
+the router's patches, and its second ran beside the sign-off under a memory
+limit.
 Of the project's own checks, scan shift through all 16 chains of the final
-netlist, the four-state reset simulation and the Vt mix pass; the clock
-arrival and the keep-out (57 wire shapes left by the router) fail.
-Detailed routing stops after its first round (46 minutes, 28,724 violations
-left), so routing, DRC and LVS fail, and the routed timing is not yet
-repaired.
-Power and IR drop were not judged: the flops that drive the AXI output ports
-carry the ports' names, so the SPEF nodes of those ports' nets read as pins of
-the flops (run 008).
+netlist, the four-state reset simulation, the floorplan check and the Vt mix
+pass; the clock arrival fails at 73.6 ps.
 Figures that rest on the SRAMs' typical-only Liberty (every path through a
 macro) are estimates.
 
@@ -86,12 +90,15 @@ OpenROAD-flow-scripts' ASAP7 platform at `$FLOW_HOME/platforms/asap7`.
 | `python3 model/gen_cases.py` | regenerates the test cases under `tests/cases/` |
 
 `.ci/run` calls `make ci`.
-`make signoff` takes hours: in runs 007 and 008 placement took 75 minutes, the
-clock tree 25, global route 15, detailed routing 55 (one round, 42 GB of
-memory at its peak), the final stage and GDS 9, and the sign-off command 96
-with 12 jobs (its router check ran alone for the last 29).
-CI took 33 minutes on commit 0a379a1 on 15 cores, over the 20-minute aim, 32
-on c29fba0 beside the sign-off run of run 008, and 28 on 45ea8a2.
+`make signoff` takes about three hours.
+In run 010 synthesis, floorplan and grid took 4 minutes, placement 40, the
+clock tree 9 and global route 13 (8 threads), detailed routing 50 (14
+threads, 31 rounds, 44.5 GB of memory at its peak, so nothing else may run
+beside it), the final stage and GDS 6, and the sign-off command 43 with 12
+jobs; the post-route repair stage, which also needs the machine to itself,
+has not yet run to its end.
+CI took 13.9 minutes on commit d6ca583 beside a sign-off run, against 28 to
+33 minutes on earlier commits.
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Documents

@@ -95,6 +95,60 @@ while {[gets $channel line] >= 0} {
 close $channel
 puts "[dict size $violation_nets] nets with routing violations are routed again"
 
+# NEIGHBOURS OF CHANGED CELLS
+# A cell that repair adds, resizes or moves can take the access point of a
+# routed pin beside it, and the router then stops (DRT-1231 on a scan input
+# next to a new buffer in run 010). The nets of every cell within 1 um of a
+# changed cell are routed again.
+set dbu [$block getDbUnitsPerMicron]
+set reach $dbu
+set bucket [expr {2 * $dbu}]
+set widest [expr {6 * $dbu}]
+set locked_names {}
+foreach inst $locked {
+    dict set locked_names [$inst getName] 1
+}
+set grid {}
+set changed {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend grid "[expr {[$box yMin] / $bucket}],[expr {[$box xMin] / $bucket}]" $inst
+    if {![dict exists $locked_names [$inst getName]]} {
+        lappend changed $inst
+    }
+}
+set neighbour_nets {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set row [expr {($y0 - $widest) / $bucket}]} {$row <= $y1 / $bucket} {incr row} {
+        for {set column [expr {($x0 - $widest) / $bucket}]} {$column <= $x1 / $bucket} {incr column} {
+            if {![dict exists $grid "$row,$column"]} {
+                continue
+            }
+            foreach other [dict get $grid "$row,$column"] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+                    continue
+                }
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                        dict set neighbour_nets [$net getName] 1
+                    }
+                }
+            }
+        }
+    }
+}
+puts "[llength $changed] changed cells; [dict size $neighbour_nets] nets on them and their neighbours are routed again"
+
 set touched 0
 set pins_after [net_pins $block]
 foreach net [$block getNets] {
@@ -103,7 +157,7 @@ foreach net [$block getNets] {
         continue
     }
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]
-        || [dict exists $violation_nets $name]} {
+        || [dict exists $violation_nets $name] || [dict exists $neighbour_nets $name]} {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire

@@ -151,6 +151,18 @@ memory limit (24.6 GB, ``Error: out of memory``).
 The router's memory follows the size of the design rather than the work
 left, so the stage needs the machine to itself, as the route stage does.
 
+After the sign-off run the stage ran a third time on the same inputs, alone
+with 14 threads.
+Its incremental route reported 12,485 violations after round 0 and 335 after
+round 1, at a peak of 48.8 GB (0.5 to 1 GB of it in swap), and then stopped
+in round 2 at 193 violations on ``DRT-1231``: the scan input
+``u_engine.u_quantizer.scale_setup[1][52]/SI`` had no access point left.
+Its net was not among those that repair changed; a new or moved cell beside
+it had taken the pin's access.
+The stage now also routes again the nets of every cell within 1 um of a
+changed cell (commit 6521c4e; 21,890 nets for 510 changed cells in a test on
+the tree database, in 2 seconds).
+
 Final stage and sign-off
 ------------------------
 

@@ -53,11 +53,14 @@ FF.
 Equivalence, the `rtl` check, gate simulation, LVS, DRC, parasitics, power
 and IR drop, placement, the grid, macros, constraints and crossings pass.
 Setup and hold, slew and the clock checks stay open (`signoff/pending`).
-The post-route repair stage is written and fixed on its estimate the setup,
-hold and slew misses of this layout, but its incremental route has not yet
-finished (runs/010): its first try extracted in the same session, which drops
-the router's patches, and its second ran beside the sign-off under a memory
-limit.
+The post-route repair stage fixes the setup, hold and slew misses of this
+layout on its own estimate, but its incremental route has not yet finished
+(runs/010).
+Its first try extracted in the same session, which drops the router's
+patches, its second ran beside the sign-off under a memory limit, and its
+third stopped on a pin whose access a new neighbouring cell had taken.
+The route stage now writes the SPEF that the repair stage reads, and the nets
+of cells beside every changed cell are routed again.
 Of the project's own checks, scan shift through all 16 chains of the final
 netlist, the four-state reset simulation, the floorplan check and the Vt mix
 pass; the clock arrival fails at 73.6 ps.

@@ -264,3 +264,26 @@ Stage times
 From synthesis to the verdict, 2 hours 45 minutes without the repair stage.
 The first route stage's 110 minutes, stopped in round 60, and the repair
 stage's two tries come on top.
+
+A fourth try with that change (14 threads, alone) legalized 425 changed
+cells and routed 10,162 nets again, 10,161 of them on changed cells and their
+neighbours.
+The incremental route reported 26,265 violations after round 0 and 1,501
+after round 1, and stopped in round 2 on ``DRT-1231`` once more, now on
+``u_engine.u_collapse.context_children[1793]/D``.
+Rerouting the neighbours' nets did not keep every pin's access, and the
+repair stage still has to recover from the error itself: catch it, remove
+the wires of the net that it names and route again.
+That is the next change to the stage, and the level's setup, hold and slew
+figures stay those of the unrepaired layout until it lands.
+
+What failed or went unchecked
+-----------------------------
+
+- The post-route repair stage has not run to its end, so setup, hold and
+  slew were judged on the routed layout before repair.
+- The clock port skew (73.6 ps at SS) and the clock slew at TT (91.7 ps)
+  stay open; the tree trials of this run made them worse.
+- The leakage ECO did not run: it waits for a repaired database.
+- The sign-off run judged a final stage started by hand on the route
+  stage's database, not one that ``make`` built through the repair stage.

@@ -58,9 +58,8 @@ layout on its own estimate, but its incremental route has not yet finished
 (runs/010).
 Its first try extracted in the same session, which drops the router's
 patches, its second ran beside the sign-off under a memory limit, and its
-third stopped on a pin whose access a new neighbouring cell had taken.
-The route stage now writes the SPEF that the repair stage reads, and the nets
-of cells beside every changed cell are routed again.
+third and fourth stopped on ``DRT-1231``, a pin without an access point, in
+their third round (from 12,485 and 26,265 violations down to 335 and 1,501).
 Of the project's own checks, scan shift through all 16 chains of the final
 netlist, the four-state reset simulation, the floorplan check and the Vt mix
 pass; the clock arrival fails at 73.6 ps.

@@ -148,14 +148,23 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
 # POST-ROUTE REPAIR
 # Slew, setup and hold on the extracted routing, then an incremental route
 # of the nets that repair changed.
+# The route runs in a session of its own. Where it stops on a pin without an
+# access point (DRT-1231), a second try routes every net again on the same
+# guides (flow/repair_route.tcl).
 $(REPAIR_DIR)/inputs.sha256: $(ROUTE_DIR)/route.odb FORCE
-	$(call stamp,flow/repair.tcl flow/corners.tcl flow/reports.tcl $(SDC) $< $(ROUTE_DIR)/route.spef)
+	$(call stamp,flow/repair.tcl flow/repair_route.tcl flow/corners.tcl flow/reports.tcl $(SDC) $< $(ROUTE_DIR)/route.spef)
 
 $(REPAIR_DIR)/repair.odb: $(REPAIR_DIR)/inputs.sha256
 	STAGE_DIR=$(REPAIR_DIR) DATABASE=$(ROUTE_DIR)/route.odb SPEF=$(ROUTE_DIR)/route.spef SDC=$(SDC) NUM_THREADS=$(ROUTE_THREADS) \
 	    $(OPENROAD) flow/repair.tcl > $(REPAIR_DIR)/repair.log 2>&1 \
 	    || { tail -20 $(REPAIR_DIR)/repair.log; exit 1; }
 	@cat $(REPAIR_DIR)/timing_summary_before.txt
+	rm -f $(REPAIR_DIR)/repair_route_all.log
+	STAGE_DIR=$(REPAIR_DIR) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/repair_route.tcl > $(REPAIR_DIR)/repair_route.log 2>&1 \
+	    || { tail -5 $(REPAIR_DIR)/repair_route.log; grep -q "^\[ERROR DRT-1231\]" $(REPAIR_DIR)/repair_route.log \
+	        && STAGE_DIR=$(REPAIR_DIR) NUM_THREADS=$(ROUTE_THREADS) ROUTE_ALL=1 $(OPENROAD) flow/repair_route.tcl \
+	            > $(REPAIR_DIR)/repair_route_all.log 2>&1; } \
+	    || { tail -20 $(REPAIR_DIR)/repair_route_all.log 2>/dev/null; exit 1; }
 	@tail -3 $(REPAIR_DIR)/route_drc.rpt
 
 # FINAL DATABASE, EXTRACTION AND GDS
@@ -483,14 +492,19 @@ SIGNOFF_OUT := $(BUILD)/signoff/bvh
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff own-checks
+# The level's sign-off runs beside the own checks and the ECO, which take
+# three threads; the ECO's sign-off and the views follow.
 signoff: final
 	status=0; \
-	signoff run signoff/bvh.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(BUILD)/signoff_bvh.log 2>&1 || status=1; \
-	tail -60 $(BUILD)/signoff_bvh.log; \
+	signoff run signoff/bvh.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(BUILD)/signoff_bvh.log 2>&1 & \
+	level=$$!; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco || status=1; \
+	$(MAKE) eco NUM_THREADS=3 || status=1; \
+	wait $$level || status=1; \
+	tail -60 $(BUILD)/signoff_bvh.log; \
 	signoff run signoff/bvh_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(BUILD)/signoff_bvh_eco.log 2>&1 || status=1; \
 	tail -60 $(BUILD)/signoff_bvh_eco.log; \
+	$(MAKE) check-views || status=1; \
 	exit $$status
 
 own-checks: final

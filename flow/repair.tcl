@@ -168,11 +168,6 @@ foreach net [$block getNets] {
 puts "repair touched $touched nets"
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 
-# ROUTE AND FILL
-set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose -report_file_name $out_dir/check_placement_fill.rpt
-global_connect
-write_db $out_dir/repair.odb
+# The route follows in a session of its own (flow/repair_route.tcl).
+write_db $out_dir/repair_placed.odb
+write_guides $out_dir/repair.guide

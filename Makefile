@@ -146,25 +146,29 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
 	@tail -3 $(ROUTE_DIR)/route_drc.rpt
 
 # POST-ROUTE REPAIR
-# Slew, setup and hold on the extracted routing, then an incremental route
-# of the nets that repair changed.
-# The route runs in a session of its own. Where it stops on a pin without an
-# access point (DRT-1231), a second try routes every net again on the same
-# guides (flow/repair_route.tcl).
+# Slew, setup and hold on the extracted routing, then a route of the
+# repaired database in a session of its own (flow/repair_route.tcl): first
+# every net again on the repair's guides (REPAIR_REROUTE=changed takes only
+# the nets that repair changed), then the nets of any violation left.
+REPAIR_REROUTE ?= all
+REPAIR_ROUTE = STAGE_DIR=$(REPAIR_DIR) NUM_THREADS=$(ROUTE_THREADS) GUIDES=$(REPAIR_DIR)/repair.guide \
+    DATABASE=$(REPAIR_DIR)/$(1) REROUTE=$(2) OUTPUT=$(3) DRC_REPORT=$(4) FILL=$(5) \
+    $(OPENROAD) flow/repair_route.tcl > $(REPAIR_DIR)/$(6).log 2>&1 || { tail -20 $(REPAIR_DIR)/$(6).log; exit 1; }
+
 $(REPAIR_DIR)/inputs.sha256: $(ROUTE_DIR)/route.odb FORCE
-	$(call stamp,flow/repair.tcl flow/repair_route.tcl flow/corners.tcl flow/reports.tcl $(SDC) $< $(ROUTE_DIR)/route.spef)
+	@mkdir -p $(REPAIR_DIR)
+	@echo "REPAIR_REROUTE=$(REPAIR_REROUTE)" > $(REPAIR_DIR)/mode.new
+	@if cmp -s $(REPAIR_DIR)/mode.new $(REPAIR_DIR)/mode.txt; then rm $(REPAIR_DIR)/mode.new; else mv $(REPAIR_DIR)/mode.new $(REPAIR_DIR)/mode.txt; fi
+	$(call stamp,$(REPAIR_DIR)/mode.txt flow/repair.tcl flow/repair_route.tcl flow/corners.tcl flow/reports.tcl $(SDC) $< $(ROUTE_DIR)/route.spef)
 
 $(REPAIR_DIR)/repair.odb: $(REPAIR_DIR)/inputs.sha256
 	STAGE_DIR=$(REPAIR_DIR) DATABASE=$(ROUTE_DIR)/route.odb SPEF=$(ROUTE_DIR)/route.spef SDC=$(SDC) NUM_THREADS=$(ROUTE_THREADS) \
 	    $(OPENROAD) flow/repair.tcl > $(REPAIR_DIR)/repair.log 2>&1 \
 	    || { tail -20 $(REPAIR_DIR)/repair.log; exit 1; }
 	@cat $(REPAIR_DIR)/timing_summary_before.txt
-	rm -f $(REPAIR_DIR)/repair_route_all.log
-	STAGE_DIR=$(REPAIR_DIR) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/repair_route.tcl > $(REPAIR_DIR)/repair_route.log 2>&1 \
-	    || { tail -5 $(REPAIR_DIR)/repair_route.log; grep -q "^\[ERROR DRT-1231\]" $(REPAIR_DIR)/repair_route.log \
-	        && STAGE_DIR=$(REPAIR_DIR) NUM_THREADS=$(ROUTE_THREADS) ROUTE_ALL=1 $(OPENROAD) flow/repair_route.tcl \
-	            > $(REPAIR_DIR)/repair_route_all.log 2>&1; } \
-	    || { tail -20 $(REPAIR_DIR)/repair_route_all.log 2>/dev/null; exit 1; }
+	$(call REPAIR_ROUTE,repair_placed.odb,$(REPAIR_REROUTE),repair_routed.odb,route_drc_first.rpt,0,repair_route)
+	@tail -3 $(REPAIR_DIR)/route_drc_first.rpt
+	$(call REPAIR_ROUTE,repair_routed.odb,$(REPAIR_DIR)/route_drc_first.rpt,repair.odb,route_drc.rpt,1,repair_route_violations)
 	@tail -3 $(REPAIR_DIR)/route_drc.rpt
 
 # FINAL DATABASE, EXTRACTION AND GDS

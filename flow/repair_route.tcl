@@ -1,41 +1,77 @@
 source $::env(FLOW_DIR)/corners.tcl
 
-# INCREMENTAL ROUTE OF THE POST-ROUTE REPAIR
-# In a session of its own, on the legalized database and guides that the
-# repair session wrote. The first try routes only the nets whose wires repair
-# removed. On a routed database the router can stop on a pin that it finds
-# without an access point (DRT-1231) in a net that it rips up: this came in
-# the second round of two tries on run 010, on pins that repair had not
-# touched, and pin access run beside the repair found no pin whose access
-# point had changed. The second try (ROUTE_ALL=1) removes every signal wire
-# and routes the whole design again on the same guides, as the route stage
-# does.
+# ROUTE OF THE POST-ROUTE REPAIR
+# A session of its own on a database that the repair session wrote, with its
+# guides. REROUTE says which wires go first:
+#   changed  none beyond those that repair removed (an incremental route)
+#   all      every signal wire, so that the whole design is routed again on
+#            the guides, as in the route stage
+#   FILE     the nets named in a router's violation report
+# An incremental route on run 010's repaired database stopped twice in its
+# third round (DRT-1231, a pin without an access point, on nets that repair
+# had not touched), so the stage routes everything again and then routes the
+# nets of any violation left a second time, in a session of its own.
 set out_dir $::env(STAGE_DIR)
-read_db $out_dir/repair_placed.odb
-read_guides $out_dir/repair.guide
+read_db $::env(DATABASE)
+read_guides $::env(GUIDES)
 set block [ord::get_db_block]
+set reroute $::env(REROUTE)
 
-if {[info exists ::env(ROUTE_ALL)] && $::env(ROUTE_ALL)} {
-    set removed 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr removed
-        }
+proc remove_wire {net} {
+    if {[$net getSigType] in {POWER GROUND}} {
+        return 0
     }
-    puts "every signal wire removed: $removed nets"
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    odb::dbWire_destroy $wire
+    return 1
 }
 
-set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1 -droute_end_iter 30
+set route 1
+if {$reroute eq "all"} {
+    set removed 0
+    foreach net [$block getNets] {
+        incr removed [remove_wire $net]
+    }
+    puts "every signal wire removed: $removed nets"
+} elseif {$reroute ne "changed"} {
+    set names {}
+    set channel [open $reroute]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*srcs:} $line]} {
+            foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+                dict set names $name 1
+            }
+        }
+    }
+    close $channel
+    set removed 0
+    foreach name [dict keys $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "no net $name of $reroute in the database"
+        }
+        incr removed [remove_wire $net]
+    }
+    puts "[dict size $names] nets in $reroute; wires of $removed removed"
+    if {[dict size $names] == 0} {
+        set route 0
+        file copy -force $reroute $out_dir/$::env(DRC_REPORT)
+        puts "no violation left: nothing to route"
+    }
+}
 
-# FILL
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose -report_file_name $out_dir/check_placement_fill.rpt
-global_connect
-write_db $out_dir/repair.odb
+if {$route} {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    detailed_route -output_drc $out_dir/$::env(DRC_REPORT) -verbose 1 -droute_end_iter 30
+}
+
+if {$::env(FILL)} {
+    filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+    check_placement -verbose -report_file_name $out_dir/check_placement_fill.rpt
+    global_connect
+}
+write_db $out_dir/$::env(OUTPUT)

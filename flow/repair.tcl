@@ -6,7 +6,6 @@ read_db $::env(DATABASE)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}]
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set block [ord::get_db_block]
 
 set ::SIGNOFF_MODE func
@@ -46,14 +45,20 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Slew and capacitance first, then setup at SS and hold at FF. The margins
-# are small because the final stage and sign-off read the same extraction
-# within a picosecond in run 008.
+# Slew and capacitance first, then setup at SS and hold at FF. Nets that
+# repair creates have no parasitics until routed, and the resizer sizes
+# their drivers on wire-load models (EST-0027). With the hold buffers free
+# during repair_design, run 011 got 178 HB1xp67 cells as long-wire and
+# slew buffers, one of which drove 42.9 fF at 1,025 ps once routed (setup
+# -542 ps), so the hold buffers are freed for hold repair alone. The
+# margins allow for the change in every wire when the stage routes the
+# whole design again.
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_utilization 70
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 8 -max_buffer_percent 5 -max_utilization 70
 
 # LEGALIZATION
 # Cells that repair left alone are locked, so that only new and resized cells

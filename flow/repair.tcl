@@ -14,8 +14,12 @@ read_sdc $::env(SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # EXTRACTED PARASITICS
-# Repair works on the route stage's extraction of the routed wires. Nets that
-# repair changes are estimated until routed again.
+# Repair works on the route stage's extraction of the routed wires. The
+# placement estimate comes first, so that the nets that repair creates or
+# changes are estimated from their pins' places; the SPEF then replaces it on
+# every routed net. Without an estimate the resizer sizes new nets on
+# wire-load models (EST-0027).
+estimate_parasitics -placement
 read_spef -corner slow $::env(SPEF)
 read_spef -corner fast $::env(SPEF)
 write_timing_reports $out_dir
@@ -45,14 +49,12 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Slew and capacitance first, then setup at SS and hold at FF. Nets that
-# repair creates have no parasitics until routed, and the resizer sizes
-# their drivers on wire-load models (EST-0027). With the hold buffers free
-# during repair_design, run 011 got 178 HB1xp67 cells as long-wire and
-# slew buffers, one of which drove 42.9 fF at 1,025 ps once routed (setup
-# -542 ps), so the hold buffers are freed for hold repair alone. The
-# margins allow for the change in every wire when the stage routes the
-# whole design again.
+# Slew and capacitance first, then setup at SS and hold at FF. On wire-load
+# models and with the hold buffers free, repair_design gave run 011 178
+# HB1xp67 cells as long-wire and slew buffers, one of which drove 42.9 fF at
+# 1,025 ps once routed (setup -542 ps), so the hold buffers are freed for
+# hold repair alone. The margins allow for the change in every wire when the
+# stage routes the whole design again.
 remove_fillers
 global_route -start_incremental
 repair_design

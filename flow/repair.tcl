@@ -14,12 +14,10 @@ read_sdc $::env(SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # EXTRACTED PARASITICS
-# Repair works on the route stage's extraction of the routed wires. The
-# placement estimate comes first, so that the nets that repair creates or
-# changes are estimated from their pins' places; the SPEF then replaces it on
-# every routed net. Without an estimate the resizer sizes new nets on
-# wire-load models (EST-0027).
-estimate_parasitics -placement
+# Repair works on the route stage's extraction of the routed wires. Nets that
+# repair creates or changes are sized on wire-load models (EST-0027) until
+# routed again. A placement estimate made before the SPEF is read stops
+# repair_design with EST-0104 (inconsistent parasitics state).
 read_spef -corner slow $::env(SPEF)
 read_spef -corner fast $::env(SPEF)
 write_timing_reports $out_dir

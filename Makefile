@@ -175,11 +175,21 @@ $(REPAIR_DIR)/repair.odb: $(REPAIR_DIR)/inputs.sha256
 # The GDS takes each standard cell's layout from the kit. The SRAMs have no
 # layout and stay empty cells, which sign-off reads as black boxes. KLayout
 # finds the LEFs from the DEF's real folder, so both paths are resolved.
-$(FINAL_DIR)/inputs.sha256: $(REPAIR_DIR)/repair.odb FORCE
+# The post-route repair is off by default: in run 011 its route of the whole
+# design took setup at SS from -46.2 ps to -150.8 ps, so the final stage reads
+# the route stage's database unless POST_ROUTE_REPAIR=1.
+POST_ROUTE_REPAIR ?= 0
+ifeq ($(POST_ROUTE_REPAIR),1)
+FINAL_INPUT := $(REPAIR_DIR)/repair.odb
+else
+FINAL_INPUT := $(ROUTE_DIR)/route.odb
+endif
+
+$(FINAL_DIR)/inputs.sha256: $(FINAL_INPUT) FORCE
 	$(call stamp,flow/final.tcl flow/corners.tcl flow/reports.tcl flow/layout_image.py $(SDC) $<)
 
 $(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha256
-	STAGE_DIR=$(FINAL_DIR) DATABASE=$(REPAIR_DIR)/repair.odb SDC=$(SDC) \
+	STAGE_DIR=$(FINAL_DIR) DATABASE=$(FINAL_INPUT) SDC=$(SDC) \
 	    $(OPENROAD) flow/final.tcl > $(FINAL_DIR)/final.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/final.log; exit 1; }
 	@cat $(FINAL_DIR)/timing_summary.txt $(FINAL_DIR)/cell_summary.txt

@@ -147,31 +147,59 @@ It writes no database.
 Results
 -------
 
-Neither script has run on the design's closed database yet, so the table
-below names the summary line that each figure will come from.
+The ECO ran on run 011's final database, which was not closed (setup -46.2 ps
+at SS on 303 endpoints, hold -9.9 ps at FF on 13), since the post-route repair
+did not close it.
+The swap keeps every endpoint that was below its margin at least as good as
+before, so it can run on such a database, and its figures below are those of
+``build/eco/summary.txt``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Summary line
-   * - Leakage at FF and SS, standard cells and SRAMs
-     - ``before leakage``, ``after leakage``
-   * - Vt mix
-     - ``before cells``, ``after cells``
-   * - Setup WNS and TNS at SS, hold at FF
-     - ``before slow``, ``after fast`` and the like
-   * - Slew and capacitance
-     - ``pins over their limit``
-   * - Swaps by flavour
-     - ``swapped SL to L``, ``swapped SL to R``, ``swapped L to R``
-   * - Power recovery's changes
-     - ``recovered``, in ``build/eco/recover_power/summary.txt``
+     - Before
+     - After the swap
+   * - Leakage at FF, standard cells
+     - 40.35 uW
+     - 24.19 uW (-40%)
+   * - Leakage at SS, standard cells
+     - 757.2 uW
+     - 453.2 uW (-40%)
+   * - Leakage of the seven SRAMs (typical view)
+     - 902.3 uW
+     - 902.3 uW
+   * - RVT / LVT / SLVT
+     - 32.9% / 66.9% / 0.1%
+     - 81.1% / 18.8% / 0.1%
+   * - Setup WNS and TNS at SS
+     - -46.2 ps, -4.67 ns, 303 endpoints
+     - -45.1 ps, -4.36 ns, 288 endpoints
+   * - Hold WNS at SS, TT, FF
+     - -12.7, -8.0, -9.9 ps
+     - +1.0, -0.9, -6.3 ps
+   * - Pins over the slew limit at SS
+     - 1,318
+     - 1,313
+
+49,108 LVT cells went to RVT and 6 SLVT cells to LVT, and 14,116 candidates
+kept their flavour after a take-back.
+The swap took 15 minutes with 3 threads.
+Slower cells delay the paths that feed the failing hold endpoints, so hold
+improves, and the setup endpoints below 0 also improve slightly because the
+RVT loads on their side branches present less input capacitance.
+
+OpenROAD's own power recovery on the same database (``make eco-recover``, 2
+threads, about 20 minutes on run 010's identical final database) resized
+9,698 cells: 1,148 LVT and 21 SLVT cells to RVT, 7,956 to another size or
+function and 732 to another width, which would need placement and routing
+again.
+It saved 6% of the standard cells' leakage (40.35 to 38.01 uW at FF, 757.2
+to 718.6 uW at SS), took setup at SS to -61.2 ps on 640 endpoints and left
+5,955 pins over the slew limit, so the swap by slack is kept.
 
 DRC, LVS and the frozen checks come from the sign-off run on
-``signoff/bvh_eco.toml``.
-The run record in ``runs/`` gives the figures before and after, the
-comparison with power recovery, and what failed or went unchecked.
+``signoff/bvh_eco.toml`` (``runs/011-release-run.rst``).
 
 Running it
 ----------

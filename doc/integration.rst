@@ -11,13 +11,13 @@ The configuration rings of the eight blocks are chained along their north
 edges.
 The design is not signed off, and the figures below name the run that made
 them.
-Run 008 is the latest full run.
+Run 011 is the release run, and its delivered database is the leakage ECO's.
 
 Outline and keep-out
 --------------------
 
 The outline is a 2:1 rectangle with its long side east-west, 343.98 x
-171.99 um (runs 007 and 008).
+171.99 um (runs 007 to 011).
 It was sized from the first synthesis at 54% starting utilization, as
 ``doc/floorplan.rst`` derives.
 
@@ -25,10 +25,8 @@ A square of 24 x 24 um is kept for the top level's process and thermal
 monitor.
 It is centred at 40% of the core width and 60% of its height, at x 125.808 to
 149.808 um and y 90.978 to 114.978 um from the block's origin.
-The block places no cell, power strap or via there.
-In run 008 the first detailed-routing round left 57 signal wire and via
-shapes up to 9.9 um inside the square, a miss that stands in
-``signoff/pending``.
+The block places no cell, power strap or via there, and the floorplan check
+finds no shape of any layer inside it on the final layout of run 011.
 
 The LEF obstructs the square on every layer, so that no tool of the top level
 places or routes there by accident.
@@ -142,27 +140,11 @@ level that holds every point of the pins at the supply.
 Sign-off computes the drop from the power of the workload run at TT, with
 6 mW for each 256x256 macro and 3 mW for each 64x256 macro, 33 mW for the
 seven.
-That figure has not been measured yet: in run 008 sign-off's power run
-stopped because the output-port nets' parasitics did not read.
-The flow's own estimates, at SS (0.63 V) with default activity, are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Layout
-     - VDD
-     - VSS
-   * - placement, run 004
-     - 2.30%, first row above ``u_fifo_1`` and ``u_fifo_2``
-     - 1.37%
-   * - final layout, run 008 (``make ir``)
-     - 9.52%, the same row, 310 of 879,965 nodes over 3%
-     - 1.42%
-
-On VSS the block is within its share.
-On VDD run 008 is far over it in one row, whose rail reaches the straps
-poorly over the FIFO macros, and the row must be fixed before the share can
-be met.
+On the final layout of run 011 the block draws 87.3 mW at that activity and
+drops 6.06 mV (0.87%) on VDD and 6.08 mV (0.87%)
+on VSS, well within its 2% share.
+The worst points lie in the west of the middle band, at (85.2, 140.7) um on
+VDD and (85.0, 133.4) um on VSS.
 These figures rest on the macros' fixed powers and typical-only models, so
 they are estimates.
 
@@ -318,7 +300,7 @@ The test controller holds ``test_mode`` and ``scan_en`` at 1, runs both clocks
 at 10 ns and shifts all chains at once, 1,643 cycles to fill the longest.
 Each chain inverts once for every scan flop, whose only output is QN, and the
 scan shift check traces the inversion of each.
-All 16 chains of run 008's final netlist shifted correctly
+All 16 chains of run 011's final netlist shifted correctly in 3,414 cycles
 (``doc/verification.rst``).
 
 AXI4 use
@@ -393,12 +375,13 @@ tree path, so the check below propagates the clocks from the block's pins.
   reads more optimistic than the block's flat timing, most on the inputs of
   ``clk``.
   The table compares the check below with flat timing of the netlist, the
-  views' SPEF and the block's SDC without drivers, one corner at a time
-  (run 008).
+  views' SPEF and the block's SDC without drivers, one corner at a time, on
+  run 008's layout; it has not been measured again on run 011's.
   The top level must keep that margin on the ports or time the block flat
   with its netlist, SPEF and SDC.
-* 591 output-port nets have no or partial parasitics in the SPEF, because
-  the flops that drive them carry the ports' names (run 008).
+* Every loaded net of the final layout has its parasitics (sign-off's
+  parasitics check, run 011), since the flops that drive output ports are
+  named apart from the ports.
 
 .. list-table::
    :header-rows: 1

@@ -290,7 +290,7 @@ The node-buffer macros find such a leaf within 4 ps, the FIFO macros only
 within 58 to 61 ps.
 
 Figures after the tree and its repair on placement parasitics (CTS), and on
-the global route (GRT), in run 010; run 009 gave the same:
+the global route (GRT), in runs 010 and 011; run 009 gave the same:
 
 .. list-table::
    :header-rows: 1
@@ -326,5 +326,12 @@ They hang on the deepest paths of the register tree.
 branch points and the leaf buffers of these registers (60 to 160 um), and two
 of those leaf buffers also carry the FIFO macros' clock pins over 30 to 50 um
 of wire.
-The tree options tried against this are listed in runs 009 and 010, and the
-miss stands in ``signoff/pending``.
+On the final layout (run 011) the latest register, ``axi_awaddr_reg[33]``,
+sits behind the level-5 buffer ``clkbuf_5_17_0_clk_regs``, whose only load is
+the wire buffer ``wire11756``; that drives nine leaf buffers over 96 um of
+wire southward, and the branch from the level-5 output to the register takes
+about 103 ps against about 45 ps on a typical branch.
+The clock slew miss at TT lies in the same corner, where
+``clkbuf_5_23_0_clk_regs`` drives 14 loads over 127 um.
+The tree options tried against this are listed in runs 009 and 010, the
+next changes in run 011, and the miss stands in ``signoff/pending``.

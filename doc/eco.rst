@@ -190,8 +190,7 @@ improves, and the setup endpoints below 0 also improve slightly because the
 RVT loads on their side branches present less input capacitance.
 
 OpenROAD's own power recovery on the same database (``make eco-recover``, 2
-threads, about 20 minutes on run 010's identical final database) resized
-9,698 cells: 1,148 LVT and 21 SLVT cells to RVT, 7,956 to another size or
+threads, 28 minutes beside the sign-off run) resized 9,698 cells: 1,148 LVT and 21 SLVT cells to RVT, 7,956 to another size or
 function and 732 to another width, which would need placement and routing
 again.
 It saved 6% of the standard cells' leakage (40.35 to 38.01 uW at FF, 757.2

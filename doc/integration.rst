@@ -176,7 +176,7 @@ Clocks and resets
 The top level's clock tree must clock the registers that face the block at
 the block's mean clock arrival, because the port budgets count from it.
 The mean arrival is written beside each Liberty view.
-For run 008, without a driving cell on the clock pins:
+For run 011's delivered database, without a driving cell on the clock pins:
 
 .. list-table::
    :header-rows: 1
@@ -184,20 +184,17 @@ For run 008, without a driving cell on the clock pins:
    * - Clock
      - Mean arrival at SS
      - Mean arrival at FF
-     - Clock tree path in the Liberty view, SS
    * - ``clk``
-     - 482.1 ps
-     - 301.7 ps
-     - 407.6 to 581.2 ps
+     - 326.3 ps
+     - 208.5 ps
    * - ``cfg_clk``
-     - 178.5 ps
-     - 111.5 ps
-     - 170.8 to 185.7 ps
+     - 162.4 ps
+     - 102.9 ps
 
-The ``clk`` arrival is well over the clock tree budget of 300 ps
-(``doc/clocking.rst``), and the port registers of ``clk`` lie up to 89 ps from
-the mean at SS against 30 ps (run 008).
-Both misses stand in ``signoff/pending``.
+With the SDC's driving cells the mean arrival of ``clk`` is 343.7 ps at SS,
+within the 400 ps budget of ``doc/clocking.rst``, but the port registers of
+``clk`` lie up to 73.6 ps from the mean at SS against 58.8 ps (run 011).
+That miss stands in ``signoff/pending``.
 
 Configuration ring
 ------------------
@@ -432,7 +429,7 @@ arc that should have one, and on any negative slack.
 ``make check-views-fault`` gives it a copy of the SS model in which
 ``bn_ready`` rises 3 ns after the clock, which it must fail.
 
-On run 008's final database the check passed at both corners:
+On run 011's delivered database the check passed at both corners:
 
 .. list-table::
    :header-rows: 1
@@ -443,33 +440,35 @@ On run 008's final database the check passed at both corners:
      - Setup at FF
      - Hold at FF
    * - ``bn_*``
-     - 161.8 ps (``bn_ready``)
-     - 88.0 ps
-     - 378.7 ps
-     - 41.6 ps
+     - 66.5 ps (``bn_ready``)
+     - 47.7 ps
+     - 348.3 ps
+     - 18.3 ps
    * - ``axi_*``
-     - 89.0 ps (``axi_awready``)
-     - 80.9 ps
-     - 302.8 ps
-     - 25.1 ps
+     - 80.6 ps (``axi_awready``)
+     - 145.7 ps
+     - 302.2 ps
+     - 57.7 ps
    * - ``ring_*``
-     - 5,386 ps
-     - 56.9 ps
-     - 5,588 ps
-     - 33.9 ps
+     - 5,263 ps
+     - 93.4 ps
+     - 5,573 ps
+     - 49.9 ps
 
-The fault run failed as it must (``FAIL bn setup: bn_ready -1846.9 ps``).
+The fault run failed as it must (``FAIL bn setup: bn_ready -2002.7 ps``,
+run 011).
 A pass shows that the views are whole and agree and that the ports meet
 their budgets through the models.
 It does not show that they meet them flat, which the comparison above
 contradicts at ``axi_awready``.
 
-The views took 10 to 11 minutes with three sessions at a time on a loaded
-machine, at 2 threads a session: under a minute for the LEF and netlist, 4 to
-6 minutes and 2.6 GB for each model with its SPEF, and 4 to 5 minutes and up
+In run 011 the views took 4.3 minutes with three sessions at a time and 2
+threads a session: 16 seconds and 1.3 GB for the LEF and netlist, 2.5
+minutes and 2.6 GB for each model with its SPEF, and under 2 minutes and up
 to 3.6 GB for each SDC.
-Read back onto the final layout at SS, ``bvh_emitter_func.sdc`` gives the
-sign-off slack of run 008 (setup -56.7 ps, hold -44.5 ps).
+Run 008's ``bvh_emitter_func.sdc``, read back onto its final layout at SS,
+gave that run's sign-off slack (setup -56.7 ps, hold -44.5 ps); this has not
+been repeated on run 011.
 No top level has read the views yet.
 
 Estimates

@@ -106,3 +106,15 @@ the stage says otherwise.
      - 0
      - 1 router violation; DRC and LVS pass
      - 17,258 cells, 15,840 macros
+   * - 011-release-run
+     - 35dcd1b to ceb9600
+     - post-route repair tries (full second route), final database of the
+       route stage, full sign-off (SIGNOFF OPEN; routing, slack, clocks and
+       electrical open), leakage ECO and its sign-off, views
+     - -0.046 (sign-off); -0.151 after the repair's second route
+     - -4.67
+     - -0.009 at FF (sign-off)
+     - 0
+     - 1 router violation; DRC and LVS pass; none after the repair's second
+       route
+     - 17,258 cells, 15,840 macros

@@ -17,3 +17,21 @@ bvh,setup_slack_ns,-0.046164
 bvh,synth_cells,94140
 bvh,timed_endpoints,110408
 bvh,wire_length_um,1.02194e+06
+bvh_eco,bench_contexts,3
+bvh_eco,bench_full_node_cycles,10.452
+bvh_eco,bench_node_cycles,6.917
+bvh_eco,cell_area_um2,17258.4
+bvh_eco,core_area_um2,58051.3
+bvh_eco,die_area_um2,59161.1
+bvh_eco,excepted_endpoints,512
+bvh_eco,exceptions,8
+bvh_eco,full_node_rate_excess_cycles,-1.548
+bvh_eco,hold_slack_ns,-0.005638
+bvh_eco,max_delays_ns,1.176
+bvh_eco,node_rate_excess_cycles,-5.083
+bvh_eco,period_ns,1.176
+bvh_eco,power_mw,86.8399
+bvh_eco,setup_slack_ns,-0.045089
+bvh_eco,synth_cells,94140
+bvh_eco,timed_endpoints,110408
+bvh_eco,wire_length_um,1.02194e+06

@@ -113,10 +113,11 @@ OpenROAD-flow-scripts' ASAP7 platform at `$FLOW_HOME/platforms/asap7`.
 `.ci/run` calls `make ci`.
 `make signoff` takes about three and a quarter hours (run 011, 8 threads, 14
 for the router, 12 sign-off jobs): synthesis, floorplan and grid 3 minutes,
-placement 22, the clock tree 11, global route 9, detailed routing 43 (44.5 GB
+placement 22, the clock tree 11, global route 9, detailed routing 43 (45.0 GB
 at its peak, so nothing else may run beside it), the final stage and GDS 6,
 the level's sign-off 51 beside the own checks and the 15-minute ECO, the
-ECO's sign-off 47 and the views 5 (4.3 to build them with three sessions at a time, under a minute for their check).
+ECO's sign-off 47, and the views about 9 one session at a time (4.3 with
+three at a time in run 011) and their check under a minute.
 The post-route repair stage (`POST_ROUTE_REPAIR=1`) adds about 50 minutes
 and also needs the machine to itself (46 GB).
 CI took 18.8 minutes on commit ceb9600 (a clean clone with an empty home and

@@ -207,45 +207,68 @@ The other 20,679 are buffers, inverters and delay cells that the flow adds.
 ``flow/buffer_report.tcl`` sorts every buffer, inverter and delay cell by
 purpose, tracing the clock and scan-enable trees from their ports and
 reading the rest from the names that Yosys and OpenROAD give them.
-On the final database of run 008:
+On the final database of run 008, and of run 011 after the spread placement
+and the gate-copy tree:
 
 .. list-table::
    :header-rows: 1
 
    * - Purpose
-     - Cells
-     - Area (um2)
+     - Run 008 cells
+     - Run 008 area (um2)
+     - Run 011 cells
+     - Run 011 area (um2)
    * - Synthesis
      - 13,114
      - 581.2
+     - 13,178
+     - 584.2
    * - Clock tree, with dummy loads and latency buffers
      - 3,384
      - 660.5
+     - 1,488
+     - 266.2
    * - Scan-enable tree
      - 959
      - 307.4
+     - 1,141
+     - 123.5
    * - Port buffers
+     - 927
+     - 67.6
      - 927
      - 67.6
    * - Slew, capacitance and fanout repair
      - 4,630
      - 407.6
+     - 5,379
+     - 502.5
    * - Setup repair
      - 6
      - 0.4
+     - 8
+     - 0.6
    * - Hold repair
      - 10,773
      - 1,092.5
+     - 6,739
+     - 680.7
    * - Other
+     - 0
+     - 0.0
      - 0
      - 0.0
    * - Total
      - 33,793
      - 3,117.2
+     - 28,860
+     - 2,225.3
 
-The total holds 33,618 BUF, INV and HB cells and 175 CKINVDC dummy loads of
-the clock tree.
-Hold repair is the largest share, one placed cell in ten.
+In run 008 the total holds 33,618 BUF, INV and HB cells and 175 CKINVDC
+dummy loads of the clock tree, and in run 011 28,826 and 34.
+Hold repair was the largest share in run 008, one placed cell in ten; the
+tree without delay buffers at its root took it down by 4,034 cells in run
+011, and the tree itself by 1,896.
 
 Keep-out
 --------

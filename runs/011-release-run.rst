@@ -118,6 +118,11 @@ database, so ``runs/signoff.csv`` did not change.
      - 91.7 ps on 11 pins
 
 The worst setup and hold paths are in ``runs/011-paths.txt``.
+``make buffer-report`` on the final database counts 28,860 buffers,
+inverters and delay cells (2,225 um2): 13,178 from synthesis, 1,488 in the
+clock tree, 1,141 in the scan-enable tree, 927 at the ports, 5,379 for slew
+and fanout, 8 for setup and 6,739 for hold (run 008: 33,793 cells, 10,773 of
+them for hold; ``doc/floorplan.rst``).
 
 The project's own checks on the final layout passed for scan shift (16
 chains, 3,414 cycles), the four-state reset simulation, the floorplan (no

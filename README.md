@@ -120,9 +120,9 @@ ECO's sign-off 47, and the views about 9 one session at a time (4.3 with
 three at a time in run 011) and their check under a minute.
 The post-route repair stage (`POST_ROUTE_REPAIR=1`) adds about 50 minutes
 and also needs the machine to itself (46 GB).
-CI took 18.8 minutes on commit ceb9600 (a clean clone with an empty home and
-`SIGNOFF_JOBS=4`, beside the ECO's sign-off), against 13.9 minutes on commit
-d6ca583 beside run 010's sign-off.
+CI took 15.4 minutes on commit ca83cf4 (a clean clone with an empty home, on
+an idle machine) and 18.8 minutes on commit ceb9600 beside the ECO's
+sign-off with `SIGNOFF_JOBS=4`.
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Documents

@@ -146,14 +146,18 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
 	@tail -3 $(ROUTE_DIR)/route_drc.rpt
 
 # POST-ROUTE REPAIR
-# Slew, setup and hold on the extracted routing, then a route of the
-# repaired database in a session of its own (flow/repair_route.tcl): first
-# every net again on the repair's guides (REPAIR_REROUTE=changed takes only
-# the nets that repair changed), then the nets of any violation left.
-REPAIR_REROUTE ?= all
-REPAIR_ROUTE = STAGE_DIR=$(REPAIR_DIR) NUM_THREADS=$(ROUTE_THREADS) GUIDES=$(REPAIR_DIR)/repair.guide \
-    DATABASE=$(REPAIR_DIR)/$(1) REROUTE=$(2) OUTPUT=$(3) DRC_REPORT=$(4) FILL=$(5) \
-    $(OPENROAD) flow/repair_route.tcl > $(REPAIR_DIR)/$(6).log 2>&1 || { tail -20 $(REPAIR_DIR)/$(6).log; exit 1; }
+# Clock buffers of late port registers, slew and capacitance, setup and hold
+# on the extracted wires (flow/repair.tcl), then a route of the repaired
+# database in a session of its own (flow/repair_route.tcl): first the nets
+# that repair changed (REPAIR_REROUTE=all routes every net again), then the
+# nets of any violation left. An incremental route that stops on a pin
+# without an access point (DRT-1231) is tried again, up to four times, with
+# the wires of every net on that pin's cell removed as well.
+REPAIR_REROUTE ?= changed
+REPAIR_ROUTE_RUN = STAGE_DIR=$(REPAIR_DIR) NUM_THREADS=$(ROUTE_THREADS) GUIDES=$(REPAIR_DIR)/repair.guide \
+    DATABASE=$(REPAIR_DIR)/$(1) REROUTE=$(2) OUTPUT=$(3) DRC_REPORT=$(4) FILL=$(5) ACCESS_PINS=$(REPAIR_DIR)/access_pins.txt \
+    $(OPENROAD) flow/repair_route.tcl > $(REPAIR_DIR)/$(6).log 2>&1
+REPAIR_ROUTE = $(REPAIR_ROUTE_RUN) || { tail -20 $(REPAIR_DIR)/$(6).log; exit 1; }
 
 $(REPAIR_DIR)/inputs.sha256: $(ROUTE_DIR)/route.odb FORCE
 	@mkdir -p $(REPAIR_DIR)
@@ -165,8 +169,17 @@ $(REPAIR_DIR)/repair.odb: $(REPAIR_DIR)/inputs.sha256
 	STAGE_DIR=$(REPAIR_DIR) DATABASE=$(ROUTE_DIR)/route.odb SPEF=$(ROUTE_DIR)/route.spef SDC=$(SDC) NUM_THREADS=$(ROUTE_THREADS) \
 	    $(OPENROAD) flow/repair.tcl > $(REPAIR_DIR)/repair.log 2>&1 \
 	    || { tail -20 $(REPAIR_DIR)/repair.log; exit 1; }
-	@cat $(REPAIR_DIR)/timing_summary_before.txt
-	$(call REPAIR_ROUTE,repair_placed.odb,$(REPAIR_REROUTE),repair_routed.odb,route_drc_first.rpt,0,repair_route)
+	@cat $(REPAIR_DIR)/timing_summary_before.txt $(REPAIR_DIR)/timing_summary_placed.txt
+	rm -f $(REPAIR_DIR)/access_pins.txt
+	for try in 1 2 3 4; do \
+	    if $(call REPAIR_ROUTE_RUN,repair_placed.odb,$(REPAIR_REROUTE),repair_routed.odb,route_drc_first.rpt,0,repair_route_$$try); then \
+	        break; \
+	    fi; \
+	    pins=`sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(REPAIR_DIR)/repair_route_$$try.log`; \
+	    if [ -z "$$pins" ] || [ $$try -eq 4 ]; then tail -20 $(REPAIR_DIR)/repair_route_$$try.log; exit 1; fi; \
+	    echo "route try $$try stopped on a pin without access: $$pins"; \
+	    echo "$$pins" >> $(REPAIR_DIR)/access_pins.txt; \
+	done
 	@tail -3 $(REPAIR_DIR)/route_drc_first.rpt
 	$(call REPAIR_ROUTE,repair_routed.odb,$(REPAIR_DIR)/route_drc_first.rpt,repair.odb,route_drc.rpt,1,repair_route_violations)
 	@tail -3 $(REPAIR_DIR)/route_drc.rpt

@@ -14,17 +14,27 @@ read_sdc $::env(SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # EXTRACTED PARASITICS
-# Repair works on the route stage's extraction of the routed wires. Nets that
-# repair creates or changes are sized on wire-load models (EST-0027) until
-# routed again. A placement estimate made before the SPEF is read stops
-# repair_design with EST-0104 (inconsistent parasitics state).
+# Repair works on the route stage's extraction of the routed wires, which is
+# the one that sign-off makes (run 011: the same resistance and capacitance
+# on every net compared). Nets that repair creates or changes are sized on
+# wire-load models (EST-0027) until routed again. A placement estimate made
+# before the SPEF is read stops repair_design with EST-0104.
 read_spef -corner slow $::env(SPEF)
 read_spef -corner fast $::env(SPEF)
 write_timing_reports $out_dir
 file rename -force $out_dir/timing_summary.txt $out_dir/timing_summary_before.txt
 
-# Each net's pins and their places before repair, so that the wires of every
-# net that repair touches can be removed and routed again.
+# A cell's place in the rows: its master without the threshold flavour, whose
+# three flavours share one layout (make eco-footprints), so that a swap of
+# flavour alone leaves the cell and its wires where they are.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master {} name
+    return $name
+}
+
+# Each net's pins, with their cells' places and footprints, before repair, so
+# that the wires of every net whose pins repair moves or changes are removed
+# and routed again, and those of every other net stay as routed.
 proc net_pins {block} {
     set pins {}
     foreach net [$block getNets] {
@@ -34,40 +44,173 @@ proc net_pins {block} {
         set places {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend places "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]@[$inst getOrient]@[[$inst getMaster] getName]"
+            lappend places "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]@[$inst getOrient]@[footprint [[$inst getMaster] getName]]"
         }
         dict set pins [$net getName] [lsort $places]
     }
     return $pins
 }
 set pins_before [net_pins $block]
-set masters_before {}
+set footprints_before {}
 foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    dict set footprints_before [$inst getName] [footprint [[$inst getMaster] getName]]
 }
 
-# REPAIR
-# Slew and capacitance first, then setup at SS and hold at FF. On wire-load
-# models and with the hold buffers free, repair_design gave run 011 178
-# HB1xp67 cells as long-wire and slew buffers, one of which drove 42.9 fF at
-# 1,025 ps once routed (setup -542 ps), so the hold buffers are freed for
-# hold repair alone. The margins allow for the change in every wire when the
-# stage routes the whole design again.
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
+
+# CLOCK TREE: PORT REGISTERS AND CLOCK SLEW
+# Run 011 left the AXI write-address registers up to 73.6 ps after the mean
+# arrival at SS, against 58.8 ps for port registers; the limit is applied
+# here at SS and FF with 8 ps to spare. Their leaf buffer,
+# clkbuf_leaf_429_clk_regs (BUFx8), drives 18 sinks and the clock pin of an
+# output FIFO macro 50 um away, 41.9 fF with 76.7 ps of delay. Sign-off also
+# read 91.7 ps of clock slew at TT (limit 60) at the far sinks of
+# clkbuf_5_23_0_clk_regs, which drives 14 sinks over 127 um. The drivers of
+# such sinks get the next larger clock buffer, in SLVT, and no new net: the
+# tree's topology, and so its balance elsewhere, stays as built.
+set port_late_limit [expr {58.8 - 8.0}]
+set clock_slew_limit 62.0
+set clock_buffer_steps {4 5 6f 8 10 12 12f 16f 24}
+
+proc larger_clock_buffer {master steps} {
+    if {![regexp {^BUFx(\d+f?)_ASAP7_75t_(R|L|SL)$} $master -> size vt]} {
+        return ""
+    }
+    set index [lsearch -exact $steps $size]
+    if {$index < 0 || $index == [llength $steps] - 1} {
+        return ""
+    }
+    return BUFx[lindex $steps [expr {$index + 1}]]_ASAP7_75t_SL
+}
+
+proc driver_instance {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return ""
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        return [get_cells -of_objects $driver]
+    }
+    return ""
+}
+
+# A late register's leaf buffer grows one size at a time up to BUFx16f; past
+# that, the nearest buffer above it that is not yet SLVT is swapped to SLVT
+# at its size, which adds no load to the branch above. Run 011 showed why:
+# leaves grown past BUFx16f, and their parent, loaded the branch so much that
+# the latest register came later again. Each round is measured, and the
+# rounds after the best one are taken back.
+proc faster_threshold {master} {
+    if {![regexp {^(BUFx\d+f?_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
+        return ""
+    }
+    return ${stem}SL
+}
+
+set port_registers [port_register_names]
+set clock_rounds {}
+set best_latest 1e9
+set best_round 0
+for {set round 1} {$round <= 8} {incr round} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set mean [sta::time_sta_ui [dict get $means slow]]
+    set mean_fast [sta::time_sta_ui [dict get $means fast]]
+    set drivers {}
+    set late 0
+    set slow_sinks 0
+    set latest -1e9
+    dict for {pin corners} $pins {
+        set inst [get_full_name [$pin instance]]
+        set port_register [dict exists $port_registers $inst]
+        set over_arrival 0
+        if {$port_register} {
+            set from_mean [expr {max([sta::time_sta_ui [dict get $corners slow]] - $mean,
+                [sta::time_sta_ui [dict get $corners fast]] - $mean_fast)}]
+            set latest [expr {max($latest, $from_mean)}]
+            set over_arrival [expr {$from_mean > $port_late_limit}]
+        }
+        set over_slew [expr {[get_property $pin slew_max] > $clock_slew_limit}]
+        if {!$over_arrival && !$over_slew} {
+            continue
+        }
+        incr late $over_arrival
+        incr slow_sinks $over_slew
+        set driver [driver_instance $pin]
+        if {$driver eq ""} {
+            continue
+        }
+        set master [get_property $driver ref_name]
+        set change [larger_clock_buffer $master $clock_buffer_steps]
+        if {$over_arrival && [regexp {^BUFx(16f|24)_} $master]} {
+            set change ""
+            set above $driver
+            for {set level 0} {$level < 6 && $change eq ""} {incr level} {
+                set above [driver_instance [get_pins -of_objects $above -filter "direction==input"]]
+                if {$above eq ""} {
+                    break
+                }
+                set change [faster_threshold [get_property $above ref_name]]
+                set driver $above
+            }
+        }
+        if {$change ne ""} {
+            dict set drivers [get_full_name $driver] $change
+        }
+    }
+    puts "clock round $round: mean [format %.1f $mean] ps at SS and [format %.1f $mean_fast] ps at FF, $late port registers over\
+        [format %.1f $port_late_limit] ps late (latest [format %.1f $latest] ps), $slow_sinks sinks over\
+        $clock_slew_limit ps of slew"
+    if {$latest < $best_latest} {
+        set best_latest $latest
+        set best_round $round
+    }
+    if {[dict size $drivers] == 0 || $round == 8} {
+        break
+    }
+    set changes {}
+    dict for {name change} $drivers {
+        set master [[[$block findInst $name] getMaster] getName]
+        replace_cell $name $change
+        lappend changes $name $master $change
+    }
+    dict set clock_rounds $round $changes
+    puts "clock round $round: [expr {[llength $changes] / 3}] drivers changed"
+}
+dict for {round changes} $clock_rounds {
+    if {$round >= $best_round} {
+        foreach {name master change} $changes {
+            replace_cell $name $master
+        }
+        puts "clock round $round taken back"
+    } else {
+        foreach {name master change} $changes {
+            puts "clock buffer $name: $master > $change"
+        }
+    }
+}
+puts "clock: the state measured in round $best_round is kept (latest port register [format %.1f $best_latest] ps after the mean)"
+
+# DATA SLEW, CAPACITANCE, SETUP AND HOLD
+# Slew and capacitance first, on the extracted wires. Setup repair then swaps
+# thresholds and sizes cells, and adds no net: in run 011, repair moves that
+# added nets, sized on wire-load models and routed with the whole design,
+# took setup at SS from -46.2 ps to -150.8 ps. Hold repair adds delay
+# buffers, with the hold buffers freed for it alone; on wire-load models and
+# with them free in repair_design, run 011 got 178 HB1xp67 long-wire buffers.
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -sequence "vt_swap,sizeup,swap" -setup_margin 5 -repair_tns 100 -max_utilization 70
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 8 -max_buffer_percent 5 -max_utilization 70
+repair_timing -hold -hold_margin 4 -max_buffer_percent 2 -max_utilization 70
 
 # LEGALIZATION
-# Cells that repair left alone are locked, so that only new and resized cells
-# move and the wires of the rest stay as routed.
+# Cells whose footprint repair left alone are locked, so that only new and
+# resized cells move and the wires of the rest stay as routed.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-        && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $footprints_before $name]
+        && [dict get $footprints_before $name] eq [footprint [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -100,61 +243,8 @@ while {[gets $channel line] >= 0} {
 close $channel
 puts "[dict size $violation_nets] nets with routing violations are routed again"
 
-# NEIGHBOURS OF CHANGED CELLS
-# A cell that repair adds, resizes or moves can take the access point of a
-# routed pin beside it, and the router then stops (DRT-1231 on a scan input
-# next to a new buffer in run 010). The nets of every cell within 1 um of a
-# changed cell are routed again.
-set dbu [$block getDbUnitsPerMicron]
-set reach $dbu
-set bucket [expr {2 * $dbu}]
-set widest [expr {6 * $dbu}]
-set locked_names {}
-foreach inst $locked {
-    dict set locked_names [$inst getName] 1
-}
-set grid {}
-set changed {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER)} [[$inst getMaster] getName]]} {
-        continue
-    }
-    set box [$inst getBBox]
-    dict lappend grid "[expr {[$box yMin] / $bucket}],[expr {[$box xMin] / $bucket}]" $inst
-    if {![dict exists $locked_names [$inst getName]]} {
-        lappend changed $inst
-    }
-}
-set neighbour_nets {}
-foreach inst $changed {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set y0 [expr {[$box yMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y1 [expr {[$box yMax] + $reach}]
-    for {set row [expr {($y0 - $widest) / $bucket}]} {$row <= $y1 / $bucket} {incr row} {
-        for {set column [expr {($x0 - $widest) / $bucket}]} {$column <= $x1 / $bucket} {incr column} {
-            if {![dict exists $grid "$row,$column"]} {
-                continue
-            }
-            foreach other [dict get $grid "$row,$column"] {
-                set other_box [$other getBBox]
-                if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
-                    continue
-                }
-                foreach iterm [$other getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                        dict set neighbour_nets [$net getName] 1
-                    }
-                }
-            }
-        }
-    }
-}
-puts "[llength $changed] changed cells; [dict size $neighbour_nets] nets on them and their neighbours are routed again"
-
 set touched 0
+set swapped 0
 set pins_after [net_pins $block]
 foreach net [$block getNets] {
     set name [$net getName]
@@ -162,7 +252,7 @@ foreach net [$block getNets] {
         continue
     }
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]
-        || [dict exists $violation_nets $name] || [dict exists $neighbour_nets $name]} {
+        || [dict exists $violation_nets $name]} {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
@@ -170,9 +260,18 @@ foreach net [$block getNets] {
         incr touched
     }
 }
-puts "repair touched $touched nets"
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $footprints_before $name] && [dict get $footprints_before $name] eq [footprint [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr swapped
+}
+puts "repair touched $touched nets; $swapped cells are new or of another footprint"
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 
 # The route follows in a session of its own (flow/repair_route.tcl).
 write_db $out_dir/repair_placed.odb
 write_guides $out_dir/repair.guide
+write_timing_reports $out_dir
+file rename -force $out_dir/timing_summary.txt $out_dir/timing_summary_placed.txt

@@ -7,10 +7,8 @@ source $::env(FLOW_DIR)/corners.tcl
 #   all      every signal wire, so that the whole design is routed again on
 #            the guides, as in the route stage
 #   FILE     the nets named in a router's violation report
-# An incremental route on run 010's repaired database stopped twice in its
-# third round (DRT-1231, a pin without an access point, on nets that repair
-# had not touched), so the stage routes everything again and then routes the
-# nets of any violation left a second time, in a session of its own.
+# The stage routes the changed nets and then the nets of any violation left a
+# second time, in a session of its own.
 set out_dir $::env(STAGE_DIR)
 read_db $::env(DATABASE)
 read_guides $::env(GUIDES)
@@ -27,6 +25,36 @@ proc remove_wire {net} {
     }
     odb::dbWire_destroy $wire
     return 1
+}
+
+# PINS WITHOUT ACCESS
+# An incremental route can stop with DRT-1231 (a pin without an access point)
+# on a net that repair did not touch, as in run 010. ACCESS_PINS names such
+# pins, one a line, from earlier tries of this stage: the wires of every net
+# on their cells are removed too, so that the router takes them afresh.
+if {$reroute in {changed all} && [info exists ::env(ACCESS_PINS)] && [file exists $::env(ACCESS_PINS)]} {
+    set channel [open $::env(ACCESS_PINS)]
+    set removed 0
+    set pins 0
+    while {[gets $channel line] >= 0} {
+        set line [string trim $line]
+        if {$line eq ""} {
+            continue
+        }
+        incr pins
+        set inst [$block findInst [string range $line 0 [expr {[string last / $line] - 1}]]]
+        if {$inst eq "NULL"} {
+            error "no cell for the pin $line of $::env(ACCESS_PINS)"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                incr removed [remove_wire $net]
+            }
+        }
+    }
+    close $channel
+    puts "$pins pins without access from earlier tries; wires of $removed nets on their cells removed"
 }
 
 set route 1

@@ -188,10 +188,9 @@ $(REPAIR_DIR)/repair.odb: $(REPAIR_DIR)/inputs.sha256
 # The GDS takes each standard cell's layout from the kit. The SRAMs have no
 # layout and stay empty cells, which sign-off reads as black boxes. KLayout
 # finds the LEFs from the DEF's real folder, so both paths are resolved.
-# The post-route repair is off by default: in run 011 its route of the whole
-# design took setup at SS from -46.2 ps to -150.8 ps, so the final stage reads
-# the route stage's database unless POST_ROUTE_REPAIR=1.
-POST_ROUTE_REPAIR ?= 0
+# The final stage reads the post-route repair's database; POST_ROUTE_REPAIR=0
+# takes the route stage's database as it is.
+POST_ROUTE_REPAIR ?= 1
 ifeq ($(POST_ROUTE_REPAIR),1)
 FINAL_INPUT := $(REPAIR_DIR)/repair.odb
 else

@@ -146,7 +146,7 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
 	@tail -3 $(ROUTE_DIR)/route_drc.rpt
 
 # POST-ROUTE REPAIR
-# Clock buffers of late port registers, slew and capacitance, setup and hold
+# Clock buffers of late port registers (REPAIR_CLOCK=1), slew and capacitance, setup and hold
 # on the extracted wires (flow/repair.tcl), then a route of the repaired
 # database in a session of its own (flow/repair_route.tcl): first the nets
 # that repair changed (REPAIR_REROUTE=all routes every net again), then the
@@ -154,6 +154,8 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
 # without an access point (DRT-1231) is tried again, up to four times, with
 # the wires of every net on that pin's cell removed as well.
 REPAIR_REROUTE ?= changed
+# The clock step is off by default (run 012): REPAIR_CLOCK=1 turns it on.
+REPAIR_CLOCK ?= 0
 REPAIR_ROUTE_RUN = STAGE_DIR=$(REPAIR_DIR) NUM_THREADS=$(ROUTE_THREADS) GUIDES=$(REPAIR_DIR)/repair.guide \
     DATABASE=$(REPAIR_DIR)/$(1) REROUTE=$(2) OUTPUT=$(3) DRC_REPORT=$(4) FILL=$(5) ACCESS_PINS=$(REPAIR_DIR)/access_pins.txt \
     $(OPENROAD) flow/repair_route.tcl > $(REPAIR_DIR)/$(6).log 2>&1
@@ -161,12 +163,12 @@ REPAIR_ROUTE = $(REPAIR_ROUTE_RUN) || { tail -20 $(REPAIR_DIR)/$(6).log; exit 1;
 
 $(REPAIR_DIR)/inputs.sha256: $(ROUTE_DIR)/route.odb FORCE
 	@mkdir -p $(REPAIR_DIR)
-	@echo "REPAIR_REROUTE=$(REPAIR_REROUTE)" > $(REPAIR_DIR)/mode.new
+	@echo "REPAIR_REROUTE=$(REPAIR_REROUTE) REPAIR_CLOCK=$(REPAIR_CLOCK)" > $(REPAIR_DIR)/mode.new
 	@if cmp -s $(REPAIR_DIR)/mode.new $(REPAIR_DIR)/mode.txt; then rm $(REPAIR_DIR)/mode.new; else mv $(REPAIR_DIR)/mode.new $(REPAIR_DIR)/mode.txt; fi
 	$(call stamp,$(REPAIR_DIR)/mode.txt flow/repair.tcl flow/repair_route.tcl flow/corners.tcl flow/reports.tcl $(SDC) $< $(ROUTE_DIR)/route.spef)
 
 $(REPAIR_DIR)/repair.odb: $(REPAIR_DIR)/inputs.sha256
-	STAGE_DIR=$(REPAIR_DIR) DATABASE=$(ROUTE_DIR)/route.odb SPEF=$(ROUTE_DIR)/route.spef SDC=$(SDC) NUM_THREADS=$(ROUTE_THREADS) \
+	STAGE_DIR=$(REPAIR_DIR) DATABASE=$(ROUTE_DIR)/route.odb SPEF=$(ROUTE_DIR)/route.spef SDC=$(SDC) NUM_THREADS=$(ROUTE_THREADS) REPAIR_CLOCK=$(REPAIR_CLOCK) \
 	    $(OPENROAD) flow/repair.tcl > $(REPAIR_DIR)/repair.log 2>&1 \
 	    || { tail -20 $(REPAIR_DIR)/repair.log; exit 1; }
 	@cat $(REPAIR_DIR)/timing_summary_before.txt $(REPAIR_DIR)/timing_summary_placed.txt
@@ -188,9 +190,11 @@ $(REPAIR_DIR)/repair.odb: $(REPAIR_DIR)/inputs.sha256
 # The GDS takes each standard cell's layout from the kit. The SRAMs have no
 # layout and stay empty cells, which sign-off reads as black boxes. KLayout
 # finds the LEFs from the DEF's real folder, so both paths are resolved.
-# The final stage reads the post-route repair's database; POST_ROUTE_REPAIR=0
-# takes the route stage's database as it is.
-POST_ROUTE_REPAIR ?= 1
+# The post-route repair is off by default: in run 011 its route of the whole
+# design took setup at SS from -46.2 ps to -150.8 ps, and in run 012 its
+# incremental route after clock buffer changes to -180.7 ps, so the final
+# stage reads the route stage's database unless POST_ROUTE_REPAIR=1.
+POST_ROUTE_REPAIR ?= 0
 ifeq ($(POST_ROUTE_REPAIR),1)
 FINAL_INPUT := $(REPAIR_DIR)/repair.odb
 else

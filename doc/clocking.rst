@@ -335,3 +335,17 @@ The clock slew miss at TT lies in the same corner, where
 ``clkbuf_5_23_0_clk_regs`` drives 14 loads over 127 um.
 The tree options tried against this are listed in runs 009 and 010, the
 next changes in run 011, and the miss stands in ``signoff/pending``.
+
+A repair of the routed tree was tried once (run 012): the leaf buffers of the
+late port registers, and the drivers of sinks with slow clock edges, were
+made larger and SLVT, one step at a time, with each step measured at SS and
+FF on the platform's wire model for the nets that lost their wires.
+That estimate put the latest port register 53.6 ps after the mean, but after
+the incremental route the final layout read 88.1 ps at SS and 96.5 ps at FF,
+worse than the 73.6 ps of the routed tree it started from, and hold at FF
+fell to -60.3 ps.
+Resizing a clock buffer changes its footprint, so its nets are routed again
+and the buffer may be legalized to a new place; the tree's routed balance
+does not survive that.
+The step stays in ``flow/repair.tcl`` behind ``REPAIR_CLOCK=1`` and is off
+by default.

@@ -108,11 +108,18 @@ proc faster_threshold {master} {
     return ${stem}SL
 }
 
+# Run 012 showed the limit of this step: its estimate put the latest port
+# register 53.6 ps after the mean, but once the resized buffers' nets were
+# routed again the final layout read 88.1 ps at SS and 96.5 ps at FF, with
+# hold at FF at -60.3 ps. The step is therefore off unless REPAIR_CLOCK is 1:
+# a single round (no change) measures the tree and changes nothing.
+set clock_round_limit [expr {[info exists ::env(REPAIR_CLOCK)] && $::env(REPAIR_CLOCK) eq "1" ? 8 : 1}]
+puts "clock step: up to $clock_round_limit rounds (REPAIR_CLOCK=[expr {[info exists ::env(REPAIR_CLOCK)] ? $::env(REPAIR_CLOCK) : {unset}}])"
 set port_registers [port_register_names]
 set clock_rounds {}
 set best_latest 1e9
 set best_round 0
-for {set round 1} {$round <= 8} {incr round} {
+for {set round 1} {$round <= $clock_round_limit} {incr round} {
     lassign [::clock_arrival::measure clk] name pins means
     set mean [sta::time_sta_ui [dict get $means slow]]
     set mean_fast [sta::time_sta_ui [dict get $means fast]]
@@ -165,7 +172,7 @@ for {set round 1} {$round <= 8} {incr round} {
         set best_latest $latest
         set best_round $round
     }
-    if {[dict size $drivers] == 0 || $round == 8} {
+    if {[dict size $drivers] == 0 || $round == $clock_round_limit} {
         break
     }
     set changes {}

@@ -118,3 +118,13 @@ the stage says otherwise.
      - 1 router violation; DRC and LVS pass; none after the repair's second
        route
      - 17,258 cells, 15,840 macros
+   * - 012-clock-repair
+     - fe2e37f, ed72d58
+     - post-route repair with a clock step and an incremental route on run
+       011's routed database, final database (sign-off not run)
+     - -0.181 (final stage)
+     - -35.76
+     - -0.060 at FF (final stage)
+     - 0
+     - 1 router violation (the M6 spacing of runs 010 and 011)
+     - not read (102,388 cells after repair)

@@ -18,6 +18,7 @@ CTS_DIR := $(BUILD)/cts
 GRT_DIR := $(BUILD)/grt
 ROUTE_DIR := $(BUILD)/route
 REPAIR_DIR := $(BUILD)/repair
+REPAIR_VT_DIR := $(BUILD)/repair_vt
 FINAL_DIR := $(BUILD)/final
 TOP := bvh_emitter
 
@@ -26,7 +27,7 @@ export FLOW_HOME NUM_THREADS
 export FLOW_DIR := flow
 export LIB_DIR
 
-.PHONY: synth floorplan pdn place cts grt route repair final check-floorplan check-floorplan-fault ci FORCE
+.PHONY: synth floorplan pdn place cts grt route repair repair-vt final check-floorplan check-floorplan-fault ci FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/synth.v
@@ -37,6 +38,7 @@ cts: $(CTS_DIR)/cts.odb
 grt: $(GRT_DIR)/grt.odb
 route: $(ROUTE_DIR)/route.odb
 repair: $(REPAIR_DIR)/repair.odb
+repair-vt: $(REPAIR_VT_DIR)/repair_vt.odb
 final: $(FINAL_DIR)/$(TOP).gds
 
 # INPUT STAMPS
@@ -186,6 +188,19 @@ $(REPAIR_DIR)/repair.odb: $(REPAIR_DIR)/inputs.sha256
 	$(call REPAIR_ROUTE,repair_routed.odb,$(REPAIR_DIR)/route_drc_first.rpt,repair.odb,route_drc.rpt,1,repair_route_violations)
 	@tail -3 $(REPAIR_DIR)/route_drc.rpt
 
+# THRESHOLD-ONLY POST-ROUTE REPAIR
+# Setup, slew and hold on the routed database by threshold swaps alone
+# (flow/repair_vt.tcl, with the ECO's procedures in eco/swap.tcl): no cell
+# moves and no wire is routed again, so the route stage's extraction holds.
+$(REPAIR_VT_DIR)/inputs.sha256: $(ROUTE_DIR)/route.odb FORCE
+	$(call stamp,flow/repair_vt.tcl eco/session.tcl eco/figures.tcl eco/swap.tcl $(SDC) $< $(ROUTE_DIR)/route.spef)
+
+$(REPAIR_VT_DIR)/repair_vt.odb: $(REPAIR_VT_DIR)/inputs.sha256 $(LIB_DIR)/unpacked
+	STAGE_DIR=$(REPAIR_VT_DIR) DATABASE=$(ROUTE_DIR)/route.odb SPEF=$(ROUTE_DIR)/route.spef SDC=$(SDC) \
+	    $(OPENROAD) flow/repair_vt.tcl > $(REPAIR_VT_DIR)/repair_vt.log 2>&1 \
+	    || { tail -20 $(REPAIR_VT_DIR)/repair_vt.log; exit 1; }
+	@cat $(REPAIR_VT_DIR)/summary.txt
+
 # FINAL DATABASE, EXTRACTION AND GDS
 # The GDS takes each standard cell's layout from the kit. The SRAMs have no
 # layout and stay empty cells, which sign-off reads as black boxes. KLayout
@@ -193,10 +208,13 @@ $(REPAIR_DIR)/repair.odb: $(REPAIR_DIR)/inputs.sha256
 # The post-route repair is off by default: in run 011 its route of the whole
 # design took setup at SS from -46.2 ps to -150.8 ps, and in run 012 its
 # incremental route after clock buffer changes to -180.7 ps, so the final
-# stage reads the route stage's database unless POST_ROUTE_REPAIR=1.
+# stage reads the route stage's database unless POST_ROUTE_REPAIR=1, or the
+# threshold-only repair's with POST_ROUTE_REPAIR=vt.
 POST_ROUTE_REPAIR ?= 0
 ifeq ($(POST_ROUTE_REPAIR),1)
 FINAL_INPUT := $(REPAIR_DIR)/repair.odb
+else ifeq ($(POST_ROUTE_REPAIR),vt)
+FINAL_INPUT := $(REPAIR_VT_DIR)/repair_vt.odb
 else
 FINAL_INPUT := $(ROUTE_DIR)/route.odb
 endif
@@ -279,7 +297,7 @@ buffer-report-fault: $(FINAL_DIR)/$(TOP).odb
 ECO_DIR := $(BUILD)/eco
 ECO_DATABASE ?= $(FINAL_DIR)/$(TOP).odb
 ECO_SPEF := $(ECO_DATABASE:.odb=.spef)
-ECO_SCRIPTS := eco/session.tcl eco/figures.tcl
+ECO_SCRIPTS := eco/session.tcl eco/figures.tcl eco/swap.tcl
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/bvh_eco
 ECO_RUN = STAGE_DIR=$(1) DATABASE=$(ECO_DATABASE) SPEF=$(ECO_SPEF) SDC=$(SDC) $(OPENROAD) $(2) > $(1)/$(3).log 2>&1
 

@@ -128,3 +128,13 @@ the stage says otherwise.
      - 0
      - 1 router violation (the M6 spacing of runs 010 and 011)
      - not read (102,388 cells after repair)
+   * - 013-threshold-repair
+     - 7d69f94, 9c8eac6
+     - rebuild to the routed database on a new machine, threshold-only
+       post-route repair, final database (sign-off not run)
+     - +0.001 (final stage); -0.046 before the repair
+     - 0
+     - -0.006 at FF (final stage)
+     - 0
+     - 1 router violation (the M6 spacing of runs 010 to 012)
+     - 17,258 cells, 15,840 macros

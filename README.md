@@ -70,6 +70,14 @@ misses, is off by default (`POST_ROUTE_REPAIR=1` puts it back).
 Its incremental route stopped on DRT-1231 (run 010), and routing every net
 again after repair gave setup -542.5 ps and then -150.8 ps (run 011), so the
 final database is the route stage's.
+A fifth attempt, the threshold-only repair (`make repair-vt`, run 013,
+commit 9c8eac6), swaps cells between threshold flavours only, so that no
+cell moves and no wire is routed again: on the final stage's own timing it
+takes setup at SS from -46.2 ps to +1.1 ps (TNS 0) and hold at FF from
+-9.9 ps to -6.3 ps (13 endpoints), and pins over the slew limit from 1,318
+to 1,161. Sign-off has not judged it yet, so the default flow still builds
+the final database from the route stage's (`POST_ROUTE_REPAIR=vt` selects
+the repaired one).
 The leakage ECO swaps 49,108 cells from LVT to RVT by slack and removes 40%
 of the standard cells' leakage at FF and at SS with no timing made worse;
 its sign-off on `signoff/bvh_eco.toml` passes 25 checks, the frozen checks
@@ -101,6 +109,7 @@ OpenROAD-flow-scripts' ASAP7 platform at `$FLOW_HOME/platforms/asap7`.
 | `make ci` | the test command: model self-test, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement (without timing-driven placement), the floorplan check and `signoff run --early` on the placed database |
 | `make signoff` | the whole flow from synthesis to GDS, then `signoff run signoff/bvh.toml` in both modes (`func`, `shift`) at SS and FF, then the project's own checks: scan shift through every chain, the four-state reset simulation, the floorplan check, the Vt mix and the clock arrival at the port registers on the final layout, then the leakage ECO, `signoff run signoff/bvh_eco.toml`, the hand-off views and their check |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `final` | the flow stage by stage, each with its database under `build/`; a stage reruns only when the content of one of its inputs changes |
+| `make repair-vt` | the threshold-only post-route repair: setup, slew and hold by threshold swaps on the routed database, no cell moved and no wire routed again |
 | `make repair` | the post-route repair stage: slew, capacitance, setup and hold on the extracted routing, then a route of the repaired database on the repair's guides (every net by default, `REPAIR_REROUTE=changed` for the changed nets alone), a second route of the nets of any violation left, and fill |
 | `make ir` | the flow's own static IR drop estimate on the final layout, at SS with default activity |
 | `make units` | a second synthesis that keeps the hierarchy, and the size of each unit |

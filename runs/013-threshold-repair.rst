@@ -104,3 +104,8 @@ What stays open
 - The default flow still builds the final database from the route stage's
   (``POST_ROUTE_REPAIR ?= 0``) until ``make signoff`` has judged the
   repaired one.
+- The leakage ECO's script (``eco/vt_swap.tcl``) now takes its procedures
+  from ``eco/swap.tcl``, unchanged in logic; ``make eco`` was not run after
+  that change in this run, nor were the views, the ECO's sign-off or the
+  duplicate result-writing lines of ``flow/repair_vt.tcl`` and
+  ``eco/vt_swap.tcl`` merged.

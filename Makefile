@@ -205,12 +205,14 @@ $(REPAIR_VT_DIR)/repair_vt.odb: $(REPAIR_VT_DIR)/inputs.sha256 $(LIB_DIR)/unpack
 # The GDS takes each standard cell's layout from the kit. The SRAMs have no
 # layout and stay empty cells, which sign-off reads as black boxes. KLayout
 # finds the LEFs from the DEF's real folder, so both paths are resolved.
-# The post-route repair is off by default: in run 011 its route of the whole
-# design took setup at SS from -46.2 ps to -150.8 ps, and in run 012 its
-# incremental route after clock buffer changes to -180.7 ps, so the final
-# stage reads the route stage's database unless POST_ROUTE_REPAIR=1, or the
-# threshold-only repair's with POST_ROUTE_REPAIR=vt.
-POST_ROUTE_REPAIR ?= 0
+# The final stage reads the threshold-only repair's database by default: in
+# run 013 it took setup at SS from -46.2 ps to +1.1 ps and hold at FF from
+# -9.9 ps to -6.3 ps without moving a cell or routing a wire.
+# POST_ROUTE_REPAIR=0 reads the route stage's database, and
+# POST_ROUTE_REPAIR=1 the full repair stage's, whose route of the whole design
+# took setup at SS to -150.8 ps in run 011 and, after clock buffer changes,
+# to -180.7 ps in run 012.
+POST_ROUTE_REPAIR ?= vt
 ifeq ($(POST_ROUTE_REPAIR),1)
 FINAL_INPUT := $(REPAIR_DIR)/repair.odb
 else ifeq ($(POST_ROUTE_REPAIR),vt)

@@ -2,7 +2,8 @@
 # (eco/vt_swap.tcl) and the threshold-only post-route repair
 # (flow/repair_vt.tcl). They read the caller's globals: candidates (name to
 # {base flavour}), moved (name to its flavour before the current round), held,
-# checks, baseline, electrical_baseline and tolerance.
+# checks, baseline, electrical_baseline, tolerance and summary (the lines of
+# the summary file).
 
 # Cells whose flavour is one of flavours and that have no pin on the clock
 # network: registers, clock gates and clock buffers keep their flavour, so
@@ -268,4 +269,55 @@ proc settle_round {round passes} {
             break
         }
     }
+}
+
+# RESULT
+# True when the drivers without parasitics, in full and in part, are no longer
+# those counted before the swaps (annotation, from unannotated_drivers).
+proc annotation_changed {annotation} {
+    set now [unannotated_drivers]
+    if {$now ne $annotation} {
+        note "drivers without parasitics, in full and in part: $annotation before, $now after"
+        return 1
+    }
+    return 0
+}
+
+# The swaps of the run, a dictionary from "<flavour before> to <flavour after>"
+# to the names, from the candidates' flavours before the first round. Each
+# count and the held cells go to the log and to the global summary.
+proc swap_record {} {
+    set swaps {}
+    dict for {name cell} $::candidates {
+        set flavour [flavour_of $name]
+        if {$flavour ne [lindex $cell 1]} {
+            dict lappend swaps "[lindex $cell 1] to $flavour" $name
+        }
+    }
+    foreach step [lsort [dict keys $swaps]] {
+        set line "swapped $step: [llength [dict get $swaps $step]]"
+        note $line
+        lappend ::summary $line
+    }
+    set line "held at their flavour after a take-back: [dict size $::held]"
+    note $line
+    lappend ::summary $line
+    return $swaps
+}
+
+# One line per swapped cell: the step and the cell's name.
+proc write_swap_list {path swaps} {
+    set file [open $path w]
+    dict for {step names} $swaps {
+        foreach name $names {
+            puts $file "$step $name"
+        }
+    }
+    close $file
+}
+
+proc write_summary {path} {
+    set file [open $path w]
+    puts $file [join $::summary \n]
+    close $file
 }

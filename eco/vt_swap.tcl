@@ -88,25 +88,10 @@ foreach threshold $thresholds {
 # RESULT
 lassign [broken_checks 0] broken offenders
 set failed [expr {[llength $broken] > 0}]
-if {[unannotated_drivers] ne $annotation} {
-    note "drivers without parasitics, in full and in part: $annotation before, [unannotated_drivers] after"
+if {[annotation_changed $annotation]} {
     set failed 1
 }
-set swaps {}
-dict for {name cell} $candidates {
-    set flavour [flavour_of $name]
-    if {$flavour ne [lindex $cell 1]} {
-        dict lappend swaps "[lindex $cell 1] to $flavour" $name
-    }
-}
-foreach step [lsort [dict keys $swaps]] {
-    set line "swapped $step: [llength [dict get $swaps $step]]"
-    note $line
-    lappend summary $line
-}
-set line "held at their flavour after a take-back: [dict size $held]"
-note $line
-lappend summary $line
+set swaps [swap_record]
 lappend summary {*}[write_figures after]
 if {$failed} {
     set line "ECO FAIL [llength $broken] endpoints or pins below their margin or limit or worse than before"
@@ -115,9 +100,7 @@ if {$failed} {
 }
 note $line
 lappend summary $line
-set summary_file [open $out_dir/summary.txt w]
-puts $summary_file [join $summary \n]
-close $summary_file
+write_summary $out_dir/summary.txt
 
 # DATABASE, DEF AND NETLIST
 # Written before extraction, which drops the router's patches.
@@ -125,13 +108,7 @@ write_db $out_dir/$top.odb
 write_def $out_dir/$top.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out_dir/$top.v
 write_verilog -include_pwr_gnd -remove_cells {TAPCELL* FILLER* DECAP*} $out_dir/${top}_pg.v
-set swap_list [open $out_dir/swaps.txt w]
-dict for {step names} $swaps {
-    foreach name $names {
-        puts $swap_list "$step $name"
-    }
-}
-close $swap_list
+write_swap_list $out_dir/swaps.txt $swaps
 
 # EXTRACTION
 # Extracted afresh so that the hand-off SPEF is the ECO database's own. It

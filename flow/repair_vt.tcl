@@ -222,36 +222,13 @@ dict for {name entry} $footprints_before {
         set failed 1
     }
 }
-if {[unannotated_drivers] ne $annotation} {
-    note "drivers without parasitics, in full and in part: $annotation before, [unannotated_drivers] after"
+if {[annotation_changed $annotation]} {
     set failed 1
 }
-set swaps {}
-dict for {name cell} $candidates {
-    set flavour [flavour_of $name]
-    if {$flavour ne [lindex $cell 1]} {
-        dict lappend swaps "[lindex $cell 1] to $flavour" $name
-    }
-}
-foreach step [lsort [dict keys $swaps]] {
-    set line "swapped $step: [llength [dict get $swaps $step]]"
-    note $line
-    lappend summary $line
-}
-set line "held at their flavour after a take-back: [dict size $held]"
-note $line
-lappend summary $line
+set swaps [swap_record]
 lappend summary {*}[write_figures after]
-set summary_file [open $out_dir/summary.txt w]
-puts $summary_file [join $summary \n]
-close $summary_file
-set swap_list [open $out_dir/swaps.txt w]
-dict for {step names} $swaps {
-    foreach name $names {
-        puts $swap_list "$step $name"
-    }
-}
-close $swap_list
+write_summary $out_dir/summary.txt
+write_swap_list $out_dir/swaps.txt $swaps
 close $log
 if {$failed} {
     puts "REPAIR FAIL: a cell moved or changed its layout, or a driver lost its parasitics"

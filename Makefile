@@ -535,26 +535,31 @@ scan-shift-fault: $(SCAN_DIR)/place.v
 # The command judges the final layout in both modes at SS and FF. The
 # project's own scripts then cover scan shift, the reset simulation and the
 # targets that the command does not measure. The leakage ECO is then built
-# with its Vt check and judged against its own configuration. Every one runs
-# even when an earlier one fails.
+# with its Vt check and judged against its own configuration, and the views
+# are written and checked. Every one runs even when an earlier one fails.
 SIGNOFF_OUT := $(BUILD)/signoff/bvh
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff own-checks
-# The level's sign-off runs beside the own checks and the ECO, which take
-# three threads; the ECO's sign-off and the views follow.
+# The level's sign-off starts first, beside the own checks and the ECO, which
+# take three threads; the ECO's sign-off starts as soon as the ECO is built,
+# and the views and their check follow it. Both sign-offs share the cores.
+LEVEL_SIGNOFF_JOBS ?= 8
+ECO_SIGNOFF_JOBS ?= 6
 signoff: final
 	status=0; \
-	signoff run signoff/bvh.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(BUILD)/signoff_bvh.log 2>&1 & \
+	signoff run signoff/bvh.toml -j $(LEVEL_SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(BUILD)/signoff_bvh.log 2>&1 & \
 	level=$$!; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco NUM_THREADS=3 || status=1; \
+	signoff run signoff/bvh_eco.toml -j $(ECO_SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(BUILD)/signoff_bvh_eco.log 2>&1 & \
+	eco=$$!; \
+	$(MAKE) check-views || status=1; \
 	wait $$level || status=1; \
 	tail -60 $(BUILD)/signoff_bvh.log; \
-	signoff run signoff/bvh_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(BUILD)/signoff_bvh_eco.log 2>&1 || status=1; \
+	wait $$eco || status=1; \
 	tail -60 $(BUILD)/signoff_bvh_eco.log; \
-	$(MAKE) check-views || status=1; \
 	exit $$status
 
 own-checks: final

@@ -147,9 +147,9 @@ It writes no database.
 Results
 -------
 
-The ECO ran on run 011's final database, which was not closed (setup -46.2 ps
-at SS on 303 endpoints, hold -9.9 ps at FF on 13), since the post-route repair
-did not close it.
+The ECO ran in run 014 on the final database, which is now the
+threshold-only repair's (setup +1.1 ps at SS with TNS 0, hold -6.3 ps at FF
+on 13 endpoints, so not closed).
 The swap keeps every endpoint that was below its margin at least as good as
 before, so it can run on such a database, and its figures below are those of
 ``build/eco/summary.txt``.
@@ -157,48 +157,51 @@ before, so it can run on such a database, and its figures below are those of
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - Figure (run 014)
      - Before
      - After the swap
    * - Leakage at FF, standard cells
-     - 40.35 uW
-     - 24.19 uW (-40%)
+     - 45.79 uW
+     - 27.46 uW (-40%)
    * - Leakage at SS, standard cells
-     - 757.2 uW
-     - 453.2 uW (-40%)
+     - 808.14 uW
+     - 472.38 uW (-42%)
    * - Leakage of the seven SRAMs (typical view)
      - 902.3 uW
      - 902.3 uW
    * - RVT / LVT / SLVT
-     - 32.9% / 66.9% / 0.1%
-     - 81.1% / 18.8% / 0.1%
+     - 32.9% / 66.2% / 0.9%
+     - 84.0% / 15.3% / 0.7%
    * - Setup WNS and TNS at SS
-     - -46.2 ps, -4.67 ns, 303 endpoints
-     - -45.1 ps, -4.36 ns, 288 endpoints
+     - +1.1 ps, 0
+     - +1.2 ps, 0
    * - Hold WNS at SS, TT, FF
-     - -12.7, -8.0, -9.9 ps
      - +1.0, -0.9, -6.3 ps
-   * - Pins over the slew limit at SS
-     - 1,318
-     - 1,313
+     - +1.0, -0.9, -6.3 ps
+   * - Pins over the slew limit (any corner)
+     - 1,161
+     - 1,161
 
-49,108 LVT cells went to RVT and 6 SLVT cells to LVT, and 14,116 candidates
-kept their flavour after a take-back.
-The swap took 15 minutes with 3 threads.
-Slower cells delay the paths that feed the failing hold endpoints, so hold
-improves, and the setup endpoints below 0 also improve slightly because the
-RVT loads on their side branches present less input capacitance.
+52,107 LVT cells went to RVT, 71 SLVT cells to RVT and 96 to LVT, and 11,962
+candidates kept their flavour after a take-back.
+The swap took 39 minutes with 3 threads beside the level's sign-off, GDS
+included.
+The "before" column is the repair's database, whose 848 cells made faster
+for setup and slew raised the standard cells' leakage from 40.35 to
+45.79 uW at FF; after the swap they leak 3.27 uW more at FF than run 011's
+ECO did on the unrepaired database (24.19 uW), in exchange for setup met.
 
-OpenROAD's own power recovery on the same database (``make eco-recover``, 2
-threads, 28 minutes beside the sign-off run) resized 9,698 cells: 1,148 LVT and 21 SLVT cells to RVT, 7,956 to another size or
+OpenROAD's own power recovery on run 011's final database, the route
+stage's (``make eco-recover``, 2 threads, 28 minutes beside the sign-off
+run; not run in run 014), resized 9,698 cells: 1,148 LVT and 21 SLVT cells to RVT, 7,956 to another size or
 function and 732 to another width, which would need placement and routing
 again.
 It saved 6% of the standard cells' leakage (40.35 to 38.01 uW at FF, 757.2
-to 718.6 uW at SS), took setup at SS to -61.2 ps on 640 endpoints and left
+to 718.6 uW at SS) against the swap's 40% on that database, took setup at SS to -61.2 ps on 640 endpoints and left
 5,955 pins over the slew limit, so the swap by slack is kept.
 
 DRC, LVS and the frozen checks come from the sign-off run on
-``signoff/bvh_eco.toml`` (``runs/011-release-run.rst``).
+``signoff/bvh_eco.toml`` (``runs/014-release-run.rst``).
 
 Running it
 ----------

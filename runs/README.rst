@@ -138,3 +138,14 @@ the stage says otherwise.
      - 0
      - 1 router violation (the M6 spacing of runs 010 to 012)
      - 17,258 cells, 15,840 macros
+   * - 014-release-run
+     - 8efbb64
+     - rebuild from an empty build folder on a new machine, threshold-only
+       repair as the final stage's input, full sign-off (SIGNOFF OPEN; routing, slack, clocks and electrical open),
+       leakage ECO and its sign-off, views
+     - +0.001 (sign-off)
+     - 0
+     - -0.006 at FF (sign-off)
+     - 0
+     - 1 router violation; DRC and LVS pass
+     - 17,258 cells, 15,840 macros

@@ -8,12 +8,12 @@ bvh,die_area_um2,59161.1
 bvh,excepted_endpoints,512
 bvh,exceptions,8
 bvh,full_node_rate_excess_cycles,-1.548
-bvh,hold_slack_ns,-0.011912
+bvh,hold_slack_ns,-0.005638
 bvh,max_delays_ns,1.176
 bvh,node_rate_excess_cycles,-5.083
 bvh,period_ns,1.176
-bvh,power_mw,87.3279
-bvh,setup_slack_ns,-0.046164
+bvh,power_mw,87.3502
+bvh,setup_slack_ns,0.001111
 bvh,synth_cells,94140
 bvh,timed_endpoints,110408
 bvh,wire_length_um,1.02194e+06
@@ -30,8 +30,8 @@ bvh_eco,hold_slack_ns,-0.005638
 bvh_eco,max_delays_ns,1.176
 bvh_eco,node_rate_excess_cycles,-5.083
 bvh_eco,period_ns,1.176
-bvh_eco,power_mw,86.8399
-bvh_eco,setup_slack_ns,-0.045089
+bvh_eco,power_mw,86.8309
+bvh_eco,setup_slack_ns,0.001219
 bvh_eco,synth_cells,94140
 bvh_eco,timed_endpoints,110408
 bvh_eco,wire_length_um,1.02194e+06

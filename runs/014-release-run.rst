@@ -214,7 +214,7 @@ Stage times
 From synthesis to the level's verdict 5 hours 18 minutes (18:01 to 23:19); to the ECO's verdict
 6 hours 11 minutes (18:01 to 00:12).
 This machine is slower than run 011's: placement took 62 minutes against 22
-on the same commit and thread count, with nothing else running.
+with the same placement inputs and thread count, with nothing else running.
 
 What stays open
 ---------------

@@ -119,9 +119,10 @@ OpenROAD-flow-scripts' ASAP7 platform at `$FLOW_HOME/platforms/asap7`.
 | `python3 model/gen_cases.py` | regenerates the test cases under `tests/cases/` |
 
 `.ci/run` calls `make ci`.
-`make signoff` took 6 hours 11 minutes (18:01 to 00:12) in run 014 (8 threads, 14 for the router,
-8 and 6 sign-off jobs) on a machine that placed the design in 62 minutes,
-against 22 in run 011 on the same commit and threads: synthesis, floorplan
+In run 014 the stages through routing and then `make signoff` took 6 hours
+11 minutes in all (18:01 to 00:12; 8 threads, 14 for the router, 8 and 6
+sign-off jobs) on a machine that placed the design in 62 minutes, against
+22 in run 011 with the same placement inputs and threads: synthesis, floorplan
 and grid 10 minutes, placement 62, the clock tree 15, global route 19,
 detailed routing 88 (44.9 GB at its peak, so nothing else may run beside
 it), the threshold-only repair 18, the final stage and GDS 12, the level's

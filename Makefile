@@ -3,6 +3,8 @@ NUM_THREADS ?= 4
 # The detailed router's memory peak does not grow with its threads (41.5 GB
 # at 12, 40.3 GB at 8), so it takes the machine's cores with nothing beside it.
 ROUTE_THREADS ?= 14
+# The database that the final stage reads: see FINAL DATABASE below.
+POST_ROUTE_REPAIR ?= hold
 PYTHON ?= python3
 SDC ?= constraints/bvh.sdc
 
@@ -155,26 +157,43 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
 # nets of any violation left. An incremental route that stops on a pin
 # without an access point (DRT-1231) is tried again, up to four times, with
 # the wires of every net on that pin's cell removed as well.
+# With POST_ROUTE_REPAIR=hold the stage reads the threshold-only repair's
+# database instead and runs the hold step alone; the route stage's own
+# violation then keeps its wires.
 REPAIR_REROUTE ?= changed
 # The clock step is off by default (run 012): REPAIR_CLOCK=1 turns it on.
 REPAIR_CLOCK ?= 0
+ifeq ($(POST_ROUTE_REPAIR),hold)
+REPAIR_INPUT := $(REPAIR_VT_DIR)/repair_vt.odb
+REPAIR_STEPS := hold
+REPAIR_KEEP_NETS := $(ROUTE_DIR)/route_drc.rpt
+else
+REPAIR_INPUT := $(ROUTE_DIR)/route.odb
+REPAIR_STEPS := design setup hold violations
+REPAIR_KEEP_NETS :=
+endif
 REPAIR_ROUTE_RUN = STAGE_DIR=$(REPAIR_DIR) NUM_THREADS=$(ROUTE_THREADS) GUIDES=$(REPAIR_DIR)/repair.guide \
     DATABASE=$(REPAIR_DIR)/$(1) REROUTE=$(2) OUTPUT=$(3) DRC_REPORT=$(4) FILL=$(5) ACCESS_PINS=$(REPAIR_DIR)/access_pins.txt \
-    $(OPENROAD) flow/repair_route.tcl > $(REPAIR_DIR)/$(6).log 2>&1
+    KEEP_NETS=$(REPAIR_KEEP_NETS) $(OPENROAD) flow/repair_route.tcl > $(REPAIR_DIR)/$(6).log 2>&1
 REPAIR_ROUTE = $(REPAIR_ROUTE_RUN) || { tail -20 $(REPAIR_DIR)/$(6).log; exit 1; }
 
-$(REPAIR_DIR)/inputs.sha256: $(ROUTE_DIR)/route.odb FORCE
+$(REPAIR_DIR)/inputs.sha256: $(REPAIR_INPUT) FORCE
 	@mkdir -p $(REPAIR_DIR)
-	@echo "REPAIR_REROUTE=$(REPAIR_REROUTE) REPAIR_CLOCK=$(REPAIR_CLOCK)" > $(REPAIR_DIR)/mode.new
+	@echo "REPAIR_REROUTE=$(REPAIR_REROUTE) REPAIR_CLOCK=$(REPAIR_CLOCK) REPAIR_STEPS=$(REPAIR_STEPS) REPAIR_INPUT=$(REPAIR_INPUT)" > $(REPAIR_DIR)/mode.new
 	@if cmp -s $(REPAIR_DIR)/mode.new $(REPAIR_DIR)/mode.txt; then rm $(REPAIR_DIR)/mode.new; else mv $(REPAIR_DIR)/mode.new $(REPAIR_DIR)/mode.txt; fi
-	$(call stamp,$(REPAIR_DIR)/mode.txt flow/repair.tcl flow/repair_route.tcl flow/corners.tcl flow/reports.tcl $(SDC) $< $(ROUTE_DIR)/route.spef)
+	$(call stamp,$(REPAIR_DIR)/mode.txt flow/repair.tcl flow/repair_route.tcl flow/repair_access_pins.txt flow/corners.tcl flow/reports.tcl \
+	    $(SDC) $< $(ROUTE_DIR)/route.spef $(ROUTE_DIR)/route_drc.rpt)
 
+# The pins named in flow/repair_access_pins.txt stopped the incremental
+# route with DRT-1231 in runs 010 and 012, so the first try starts with the
+# wires of their cells' nets removed.
 $(REPAIR_DIR)/repair.odb: $(REPAIR_DIR)/inputs.sha256
-	STAGE_DIR=$(REPAIR_DIR) DATABASE=$(ROUTE_DIR)/route.odb SPEF=$(ROUTE_DIR)/route.spef SDC=$(SDC) NUM_THREADS=$(ROUTE_THREADS) REPAIR_CLOCK=$(REPAIR_CLOCK) \
+	STAGE_DIR=$(REPAIR_DIR) DATABASE=$(REPAIR_INPUT) SPEF=$(ROUTE_DIR)/route.spef SDC=$(SDC) NUM_THREADS=$(ROUTE_THREADS) REPAIR_CLOCK=$(REPAIR_CLOCK) \
+	    REPAIR_STEPS="$(REPAIR_STEPS)" ROUTE_DRC=$(ROUTE_DIR)/route_drc.rpt \
 	    $(OPENROAD) flow/repair.tcl > $(REPAIR_DIR)/repair.log 2>&1 \
 	    || { tail -20 $(REPAIR_DIR)/repair.log; exit 1; }
 	@cat $(REPAIR_DIR)/timing_summary_before.txt $(REPAIR_DIR)/timing_summary_placed.txt
-	rm -f $(REPAIR_DIR)/access_pins.txt
+	grep -v '^#' flow/repair_access_pins.txt > $(REPAIR_DIR)/access_pins.txt
 	for try in 1 2 3 4; do \
 	    if $(call REPAIR_ROUTE_RUN,repair_placed.odb,$(REPAIR_REROUTE),repair_routed.odb,route_drc_first.rpt,0,repair_route_$$try); then \
 	        break; \
@@ -205,15 +224,17 @@ $(REPAIR_VT_DIR)/repair_vt.odb: $(REPAIR_VT_DIR)/inputs.sha256 $(LIB_DIR)/unpack
 # The GDS takes each standard cell's layout from the kit. The SRAMs have no
 # layout and stay empty cells, which sign-off reads as black boxes. KLayout
 # finds the LEFs from the DEF's real folder, so both paths are resolved.
-# The final stage reads the threshold-only repair's database by default: in
-# run 013 it took setup at SS from -46.2 ps to +1.1 ps and hold at FF from
-# -9.9 ps to -6.3 ps without moving a cell or routing a wire.
-# POST_ROUTE_REPAIR=0 reads the route stage's database, and
-# POST_ROUTE_REPAIR=1 the full repair stage's, whose route of the whole design
-# took setup at SS to -150.8 ps in run 011 and, after clock buffer changes,
-# to -180.7 ps in run 012.
-POST_ROUTE_REPAIR ?= vt
-ifeq ($(POST_ROUTE_REPAIR),1)
+# The final stage reads by default (POST_ROUTE_REPAIR=hold, set at the top)
+# the repair stage's database made by its hold step alone on the
+# threshold-only repair's database: in run 015 it added 63 hold buffers and
+# routed their 126 nets again, and nothing else.
+# POST_ROUTE_REPAIR=vt reads the threshold-only repair's database (run 013:
+# setup at SS from -46.2 ps to +1.1 ps and hold at FF from -9.9 ps to
+# -6.3 ps without moving a cell or routing a wire), POST_ROUTE_REPAIR=0 the
+# route stage's, and POST_ROUTE_REPAIR=1 the full repair stage's, whose route
+# of the whole design took setup at SS to -150.8 ps in run 011 and, after
+# clock buffer changes, to -180.7 ps in run 012.
+ifneq ($(filter 1 hold,$(POST_ROUTE_REPAIR)),)
 FINAL_INPUT := $(REPAIR_DIR)/repair.odb
 else ifeq ($(POST_ROUTE_REPAIR),vt)
 FINAL_INPUT := $(REPAIR_VT_DIR)/repair_vt.odb

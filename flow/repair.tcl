@@ -205,10 +205,26 @@ puts "clock: the state measured in round $best_round is kept (latest port regist
 # took setup at SS from -46.2 ps to -150.8 ps. Hold repair adds delay
 # buffers, with the hold buffers freed for it alone; on wire-load models and
 # with them free in repair_design, run 011 got 178 HB1xp67 long-wire buffers.
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -sequence "vt_swap,sizeup,swap" -setup_margin 5 -repair_tns 100 -max_utilization 70
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 4 -max_buffer_percent 2 -max_utilization 70
+# REPAIR_STEPS names the steps that run: all three on the route stage's
+# database (POST_ROUTE_REPAIR=1), hold alone on the threshold-only repair's
+# (POST_ROUTE_REPAIR=hold), whose setup and slew swaps it keeps.
+set steps [expr {[info exists ::env(REPAIR_STEPS)] ? $::env(REPAIR_STEPS) : {design setup hold violations}}]
+foreach step $steps {
+    if {$step ni {design setup hold violations}} {
+        error "unknown repair step $step in REPAIR_STEPS"
+    }
+}
+puts "repair steps: $steps"
+if {"design" in $steps} {
+    repair_design -slew_margin 5 -cap_margin 5
+}
+if {"setup" in $steps} {
+    repair_timing -setup -sequence "vt_swap,sizeup,swap" -setup_margin 5 -repair_tns 100 -max_utilization 70
+}
+if {"hold" in $steps} {
+    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+    repair_timing -hold -hold_margin 4 -max_buffer_percent 2 -max_utilization 70
+}
 
 # LEGALIZATION
 # Cells whose footprint repair left alone are locked, so that only new and
@@ -233,8 +249,11 @@ check_placement -verbose -report_file_name $out_dir/check_placement.rpt
 # The route stage can end with a few violations that its later rounds no
 # longer clear. The wires of their nets are removed with those of the
 # repaired nets, so that the incremental route takes them afresh.
+# With the hold step alone the step is off: rerouting the one net of the
+# route stage's violation in run 012 kept the violation, and that net is a
+# clock net near the tree's root.
 set violation_nets {}
-set channel [open [file join [file dirname $::env(DATABASE)] route_drc.rpt]]
+set channel [open [expr {"violations" in $steps ? $::env(ROUTE_DRC) : "/dev/null"}]]
 while {[gets $channel line] >= 0} {
     if {[regexp {^\s*srcs:} $line]} {
         foreach {match name} [regexp -all -inline {net:(\S+)} $line] {

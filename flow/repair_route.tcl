@@ -65,16 +65,30 @@ if {$reroute eq "all"} {
     }
     puts "every signal wire removed: $removed nets"
 } elseif {$reroute ne "changed"} {
-    set names {}
-    set channel [open $reroute]
-    while {[gets $channel line] >= 0} {
-        if {[regexp {^\s*srcs:} $line]} {
-            foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-                dict set names $name 1
+    proc report_nets {path} {
+        set names {}
+        set channel [open $path]
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^\s*srcs:} $line]} {
+                foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+                    dict set names $name 1
+                }
+            }
+        }
+        close $channel
+        return $names
+    }
+    set names [report_nets $reroute]
+    # KEEP_NETS names a router's report whose nets keep their wires: with the
+    # hold step alone, the route stage's own violation stays as routed.
+    if {[info exists ::env(KEEP_NETS)] && $::env(KEEP_NETS) ne ""} {
+        foreach name [dict keys [report_nets $::env(KEEP_NETS)]] {
+            if {[dict exists $names $name]} {
+                dict unset names $name
+                puts "net $name keeps its wires: its violation was in $::env(KEEP_NETS)"
             }
         }
     }
-    close $channel
     set removed 0
     foreach name [dict keys $names] {
         set net [$block findNet $name]
@@ -87,7 +101,7 @@ if {$reroute eq "all"} {
     if {[dict size $names] == 0} {
         set route 0
         file copy -force $reroute $out_dir/$::env(DRC_REPORT)
-        puts "no violation left: nothing to route"
+        puts "no violation left on a net that this session may route: nothing to route"
     }
 }
 

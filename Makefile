@@ -227,7 +227,8 @@ $(REPAIR_VT_DIR)/repair_vt.odb: $(REPAIR_VT_DIR)/inputs.sha256 $(LIB_DIR)/unpack
 # The final stage reads by default (POST_ROUTE_REPAIR=hold, set at the top)
 # the repair stage's database made by its hold step alone on the
 # threshold-only repair's database: in run 015 it added 63 hold buffers and
-# routed their 126 nets again, and nothing else.
+# routed their 126 nets again, with the 5 nets of the cell in
+# flow/repair_access_pins.txt, and moved no other cell.
 # POST_ROUTE_REPAIR=vt reads the threshold-only repair's database (run 013:
 # setup at SS from -46.2 ps to +1.1 ps and hold at FF from -9.9 ps to
 # -6.3 ps without moving a cell or routing a wire), POST_ROUTE_REPAIR=0 the

@@ -349,3 +349,10 @@ and the buffer may be legalized to a new place; the tree's routed balance
 does not survive that.
 The step stays in ``flow/repair.tcl`` behind ``REPAIR_CLOCK=1`` and is off
 by default.
+
+The delivered layout (run 015) has the routed tree of runs 011 and 014:
+the post-route hold repair adds hold buffers on data nets only and routes
+again one clock net, the gated leaf of the register whose pin it frees
+before its route (``flow/repair_access_pins.txt``), so the latest port register reads 73.5 ps after
+the mean at SS and 60.9 ps at TT in sign-off (69 and 4 of 904 over
+58.8 ps), and the clock slew at TT 91.7 ps on the same 11 pins.

@@ -147,61 +147,64 @@ It writes no database.
 Results
 -------
 
-The ECO ran in run 014 on the final database, which is now the
-threshold-only repair's (setup +1.1 ps at SS with TNS 0, hold -6.3 ps at FF
-on 13 endpoints, so not closed).
-The swap keeps every endpoint that was below its margin at least as good as
-before, so it can run on such a database, and its figures below are those of
-``build/eco/summary.txt``.
+The ECO ran in run 015 on the final database, which is now the hold
+repair's on the threshold-only repair's (setup +0.7 ps at SS with TNS 0,
+hold +4.1 ps at FF).
+Its figures below are those of ``build/eco/summary.txt``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 014)
+   * - Figure (run 015)
      - Before
      - After the swap
    * - Leakage at FF, standard cells
      - 45.79 uW
-     - 27.46 uW (-40%)
+     - 27.61 uW (-40%)
    * - Leakage at SS, standard cells
-     - 808.14 uW
-     - 472.38 uW (-42%)
+     - 808.15 uW
+     - 474.57 uW (-41%)
    * - Leakage of the seven SRAMs (typical view)
      - 902.3 uW
      - 902.3 uW
    * - RVT / LVT / SLVT
      - 32.9% / 66.2% / 0.9%
-     - 84.0% / 15.3% / 0.7%
+     - 83.9% / 15.4% / 0.7%
    * - Setup WNS and TNS at SS
-     - +1.1 ps, 0
-     - +1.2 ps, 0
+     - +0.7 ps, 0
+     - +0.8 ps, 0
    * - Hold WNS at SS, TT, FF
-     - +1.0, -0.9, -6.3 ps
-     - +1.0, -0.9, -6.3 ps
+     - +20.0, +12.9, +4.1 ps
+     - +20.0, +13.5, +4.1 ps
    * - Pins over the slew limit (any corner)
      - 1,161
      - 1,161
 
-52,107 LVT cells went to RVT, 71 SLVT cells to RVT and 96 to LVT, and 11,962
+51,937 LVT cells went to RVT, 71 SLVT cells to RVT and 86 to LVT, and 12,105
 candidates kept their flavour after a take-back.
-The swap took 39 minutes with 3 threads beside the level's sign-off, GDS
-included.
-The "before" column is the repair's database, whose 848 cells made faster
+The swap took 32 minutes with 3 threads beside the level's sign-off, GDS
+included (39 minutes in run 014).
+The "before" column is the repairs' database, whose 848 cells made faster
 for setup and slew raised the standard cells' leakage from 40.35 to
-45.79 uW at FF; after the swap they leak 3.27 uW more at FF than run 011's
-ECO did on the unrepaired database (24.19 uW), in exchange for setup met.
+45.79 uW at FF; after the swap they leak 3.42 uW more at FF than run 011's
+ECO did on the unrepaired database (24.19 uW), in exchange for setup and
+hold met. The 63 hold buffers of the hold repair changed the leakage before
+the swap by less than 0.01 uW at FF and by 0.01 uW at SS.
 
-OpenROAD's own power recovery on run 011's final database, the route
-stage's (``make eco-recover``, 2 threads, 28 minutes beside the sign-off
-run; not run in run 014), resized 9,698 cells: 1,148 LVT and 21 SLVT cells to RVT, 7,956 to another size or
-function and 732 to another width, which would need placement and routing
-again.
-It saved 6% of the standard cells' leakage (40.35 to 38.01 uW at FF, 757.2
-to 718.6 uW at SS) against the swap's 40% on that database, took setup at SS to -61.2 ps on 640 endpoints and left
-5,955 pins over the slew limit, so the swap by slack is kept.
+OpenROAD's own power recovery on the same database and SPEF (``make
+eco-recover``, 2 threads, 46 minutes beside the sign-offs of run 015)
+resized 9,834 cells: 1,147 LVT and 18 SLVT cells to RVT, 7,940 to another
+size or function and 729 to another width, which would need placement and
+routing again.
+It saved 4.7% of the standard cells' leakage at FF (45.79 to 43.64 uW) and
+4.6% at SS (808.15 to 771.24 uW) against the swap's 40% and 41%, took setup
+at SS to -8.6 ps on 20 endpoints and hold at FF to -1.6 ps, and left 5,575
+pins over the slew limit, so the swap by slack is kept.
+On run 011's database, the route stage's, it had saved 6% against the
+swap's 40% in the same way.
 
 DRC, LVS and the frozen checks come from the sign-off run on
-``signoff/bvh_eco.toml`` (``runs/014-release-run.rst``).
+``signoff/bvh_eco.toml`` (``runs/015-hold-repair.rst``).
 
 Running it
 ----------

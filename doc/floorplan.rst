@@ -269,6 +269,9 @@ dummy loads of the clock tree, and in run 011 28,826 and 34.
 Hold repair was the largest share in run 008, one placed cell in ten; the
 tree without delay buffers at its root took it down by 4,034 cells in run
 011, and the tree itself by 1,896.
+The post-route hold repair of run 015 adds 63 hold buffers to run 011's
+count (102,128 placed cells, 15,761 of them buffers, on its final
+database); the table was not drawn again for it.
 
 Keep-out
 --------

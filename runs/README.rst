@@ -6,6 +6,8 @@ file named in the first column.
 ``runs/signoff.csv`` holds the main figures of the last full sign-off run. It
 is written by the sign-off command's ``--record`` (run 010), and the
 sign-off's ``record`` check compares later runs with it.
+It holds run 014's figures; run 015's sign-off, run without ``--record``,
+passed that check against them (all 20 figures within 2%).
 WNS and TNS are setup figures at SS with the sign-off SDC (5% derates, 35 ps
 uncertainty); hold is the worst hold slack at FF before the clock tree unless
 the stage says otherwise.
@@ -149,3 +151,15 @@ the stage says otherwise.
      - 0
      - 1 router violation; DRC and LVS pass
      - 17,258 cells, 15,840 macros
+   * - 015-hold-repair
+     - a8e86e0
+     - hold step of the repair stage on the threshold-only repair's
+       database with an incremental route of its 126 nets, on run 014's
+       build folder; full sign-off (every setup and hold item met; routing,
+       clocks and electrical open), leakage ECO and its sign-off, views
+     - +0.0007 (sign-off)
+     - 0
+     - +0.004 at FF (sign-off)
+     - 0
+     - 1 router violation (the same); DRC and LVS pass
+     - 17,265 cells, 15,840 macros

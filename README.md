@@ -9,85 +9,95 @@ port.
 The block is one flat hard macro in ASAP7 with seven SRAM macros, built for
 850 MHz (1.176 ns) at SS (0.63 V, 100 C) with hold at FF.
 
-![Routed design, run 014](doc/images/bvh_layout.png)
+![Routed design, run 015](doc/images/bvh_layout.png)
 
-The picture is drawn by `flow/layout_image.py` from the final DEF of run 014
+The picture is drawn by `flow/layout_image.py` from the final DEF of run 015
 without fill, cells coloured by unit (wires are not drawn): the node-buffer
 macros along the north edge with the monitor keep-out (red) between the
 pairs, the FIFO macros on the south edge, the ingest in the west, the
 contexts and the collapse unit in the middle band, the quantizer and
 assembler east of it and the AXI writer in the east.
-The threshold-only repair and the leakage ECO, whose database is the one
-delivered, change no placement, so the picture is the same for all three
-(and the same as run 011's).
+The hold repair adds 63 hold buffers and moves no other cell, and the
+leakage ECO, whose database is the one delivered, changes no placement, so
+the picture differs from run 011's and run 014's only by those buffers.
 
 ## Targets and results
 
-Release 1.0 is run 014: commit 8efbb64 built the layout from an empty build
-folder, through the threshold-only post-route repair, the leakage ECO and
-the hand-off views, and `make signoff` judged it; later commits change
-documents, run records and `signoff/pending` only.
+The delivered database is run 015's: commit a8e86e0 added the repair
+stage's hold step on the threshold-only repair's database, and `make
+signoff` built it on the build folder of run 014, whose stages up to the
+threshold-only repair have the same inputs and were not run again (run 014
+built them from an empty build folder on commit 8efbb64).
+Release 1.0 is that run; later commits change documents, run records and
+`signoff/pending` only.
 Sign-off figures are from `signoff run signoff/bvh.toml` on the final
-database, which is the threshold-only repair's, and from `signoff run
-signoff/bvh_eco.toml` on the ECO's.
+database, which is the hold repair's, and from `signoff run
+signoff/bvh_eco.toml` on the leakage ECO's.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, setup | 1.176 ns, WNS >= 0 | +0.0011 ns, TNS 0 (sign-off); +0.0012 ns after the ECO (its sign-off); -0.046 ns on the route stage's database before the repair | 014, 8efbb64 |
-| Hold at every corner | >= 0 | +0.001 ns at SS (final stage), -0.0014 ns at TT on 2 endpoints and -0.0056 ns at FF on 13 (sign-off); the same after the ECO (its sign-off) | 014, 8efbb64 |
+| Core clock at SS, setup | 1.176 ns, WNS >= 0 | +0.0007 ns, TNS 0, in both modes (sign-off); +0.0008 ns after the ECO (its sign-off); -0.046 ns on the route stage's database before the repairs | 015, a8e86e0 |
+| Hold at every corner | >= 0 | +0.0200 ns at SS, +0.0129 ns at TT and +0.0041 ns at FF, in both modes (sign-off); +0.0200, +0.0135 and +0.0041 ns after the ECO (its sign-off) | 015, a8e86e0 |
 | Node interval | max(8, 36 / CONTEXTS) = 12 cycles | 6.917 (workload), 10.452 (full nodes) | bench, b9e2776 |
 | Contexts | 3 to 5 | 3 | 001 |
-| Placed cells | about 50,000 (first estimate); planned size corrected to 94,007 synthesized cells at CONTEXTS = 3, by unit in doc/floorplan.rst | 102,065 after the clock tree and hold repair (taps, fill and macros aside), 15,698 of them buffers | 014, 8efbb64 |
-| Utilization at the floorplan | 54% | 54.4% (floorplan check on the final DEF) | 014, 8efbb64 |
-| Die area | 58,600 to 59,750 um2, 2:1, long side east-west | 343.98 x 171.99 um = 59,161 um2 | 014, 8efbb64 |
-| Keep-out | 24 x 24 um at 40% / 60%, all layers | no shape of any layer inside (scripts/check_floorplan.py on the final DEF) | 014, 8efbb64 |
-| SLVT share | at most 25% of cells | 0.9% after the repair, 0.7% after the ECO | 014, 8efbb64 |
-| RVT share after recovery | at least 30% of cells | 84.0% after the ECO, 32.9% before | 014, 8efbb64 |
-| Clock arrival (own budget) | mean 400 ps at SS, port registers within 58.8 ps | 343.7 ps; 73.6 ps at SS, 61.1 ps at TT (sign-off) | 014, 8efbb64 |
-| Clock slew at TT | 60 ps | 91.7 ps on 11 clock pins in the AXI writer's corner (sign-off) | 014, 8efbb64 |
-| Slew at SS | 320 ps | 1,058 pins over, worst 859 ps (sign-off) | 014, 8efbb64 |
-| Routing and DRC | no violation | 1 router violation (M6 metal spacing between a clock net and a macro's obstructions); DRC and LVS pass (sign-off) | 014, 8efbb64 |
-| Static IR drop | 3% per rail | VDD 6.07 mV (0.87%), VSS 6.08 mV (0.87%) at the workload's activity (sign-off) | 014, 8efbb64 |
-| Line and branch coverage | 90% | 99.8% of lines, 99.3% of branches (passes in run 014 and CI) | CI, f52fdc5 |
+| Placed cells | about 50,000 (first estimate); planned size corrected to 94,007 synthesized cells at CONTEXTS = 3, by unit in doc/floorplan.rst | 102,128 after the clock tree, its hold repair and the post-route hold repair (taps, fill and macros aside), 15,761 of them buffers | 015, a8e86e0 |
+| Utilization at the floorplan | 54% | 54.4% (floorplan check on the final DEF) | 015, a8e86e0 |
+| Die area | 58,600 to 59,750 um2, 2:1, long side east-west | 343.98 x 171.99 um = 59,161 um2 | 015, a8e86e0 |
+| Keep-out | 24 x 24 um at 40% / 60%, all layers | no shape of any layer inside (scripts/check_floorplan.py on the final DEF) | 015, a8e86e0 |
+| SLVT share | at most 25% of cells | 0.9% after the repairs, 0.7% after the ECO | 015, a8e86e0 |
+| RVT share after recovery | at least 30% of cells | 83.9% after the ECO, 32.9% before | 015, a8e86e0 |
+| Clock arrival (own budget) | mean 400 ps at SS, port registers within 58.8 ps | 343.7 ps; 73.5 ps at SS, 60.9 ps at TT (sign-off) | 015, a8e86e0 |
+| Clock slew at TT | 60 ps | 91.7 ps on 11 clock pins in the AXI writer's corner (sign-off) | 015, a8e86e0 |
+| Slew at SS | 320 ps | 1,058 pins over, worst 859 ps (sign-off) | 015, a8e86e0 |
+| Routing and DRC | no violation | 1 router violation (M6 metal spacing between a clock net and the keep-out's obstructions); DRC and LVS pass (sign-off) | 015, a8e86e0 |
+| Static IR drop | 3% per rail | VDD 6.07 mV (0.87%), VSS 6.08 mV (0.87%) at the workload's activity (sign-off) | 015, a8e86e0 |
+| Line and branch coverage | 90% | 99.8% of lines, 99.3% of branches (passes in run 015 and CI) | CI, f52fdc5 |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | mutants check, c40334b |
-| Leakage at FF, before and after recovery | reported | standard cells 45.79 to 27.46 uW at FF (-40%) and 808.14 to 472.38 uW at SS (-42%) on the repaired database; SRAMs 902.3 uW at every corner from their typical view (OpenROAD, default activity) | 014, 8efbb64 |
-| Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC | GDS, LEF, netlist, Liberty and SPEF at SS and FF, SDC of both modes; the one-instance check against the port budgets passes at SS and FF (worst setup 66.5 ps at `bn_ready` at SS, worst hold 18.3 ps at `bn_data[198]` at FF) | 014, 8efbb64 |
+| Leakage at FF, before and after recovery | reported | standard cells 45.79 to 27.61 uW at FF (-40%) and 808.15 to 474.57 uW at SS (-41%) on the repaired database; SRAMs 902.3 uW at every corner from their typical view (OpenROAD, default activity) | 015, a8e86e0 |
+| Hand-off views | LEF, Liberty at SS and FF, netlist, SPEF, SDC | GDS, LEF, netlist, Liberty and SPEF at SS and FF, SDC of both modes; the one-instance check against the port budgets passes at SS and FF (worst setup 66.7 ps at `bn_ready` at SS, worst hold 40.2 ps at `bn_data[61]` at FF) | 015, a8e86e0 |
 
 The design is not signed off.
-Run 014 took the level from an empty build folder to GDS, the leakage ECO
-and the hand-off views, and `signoff run signoff/bvh.toml` ended
-SIGNOFF OPEN: 24 checks pass, among them equivalence, the `rtl`
-check, gate simulation, LVS, DRC, parasitics, power and IR drop, placement,
-the grid, macros, constraints and crossings, and four classes stay open in
-`signoff/pending`:
+On run 015's final database `signoff run signoff/bvh.toml` passed every
+timing item of setup and hold in both modes at SS, TT and FF, and 25
+checks, among them equivalence, the `rtl` check, gate simulation, LVS,
+DRC, parasitics, power and IR drop, placement, the grid, macros,
+constraints and crossings. It ended SIGNOFF FAIL only because the pending
+row of the slack class was still in place (a row under which nothing
+fails must go); this run's commit removes it, and `signoff run signoff/bvh.toml --only slack`
+then passed the class, 36 of 36 items, on the same database.
+Three classes stay open in `signoff/pending`:
 
-- routing: one M6 spacing violation between a clock net and a node-buffer
-  macro's obstructions, which the router keeps from round 21 to 30.
-- slack: setup meets at SS (+1.1 ps); hold misses by up to 1.4 ps on 2
-  endpoints at TT and 5.6 ps on 13 endpoints at FF (scan paths between
-  collapse-unit registers, and paths from `bn_data` and `scan_in[8]`).
-- electrical: 1,058 pins over the 320 ps slew limit at SS.
-- clocks: the AXI writer's port registers up to 73.6 ps from the mean
+- routing: one M6 spacing violation between a clock net near the tree's
+  root and the keep-out's obstructions at its east edge, which the router
+  keeps from round 21 to 30.
+- electrical: 1,058 pins over the 320 ps slew limit at SS, on 313 long
+  nets that the router made about twice as long as their half-perimeter
+  (runs/015).
+- clocks: the AXI writer's port registers up to 73.5 ps from the mean
   arrival against 58.8 ps, and 91.7 ps of clock slew at TT on 11 pins.
 
-The final database is the threshold-only repair's (`make repair-vt`,
-`POST_ROUTE_REPAIR ?= vt`): it swaps cells between threshold flavours only,
-so no cell moves and no wire is routed again, and took setup at SS from
--46.2 ps to +1.1 ps and the pins over the slew limit at SS from 1,253 to
-1,058 (runs 013 and 014).
-The last hold misses need delay cells, and the slew misses larger drivers
-or buffers, so both need a route, and the three repair stages that routed
-again lost more than they won (runs 010 to 012; `POST_ROUTE_REPAIR=1` runs
-the full repair stage).
-The leakage ECO swaps 52,107 cells from LVT to RVT by slack and removes 40%
-of the standard cells' leakage at FF and 42% at SS with no timing made
-worse; its sign-off on `signoff/bvh_eco.toml` ends SIGNOFF OPEN with 25 checks passing, the frozen checks among
-them (no cell added, removed or moved, no net rerouted, ports, logic, tree
-and every routed layer unchanged), and the same four classes open.
+The final database is the repair stage's hold step (`make repair`,
+`POST_ROUTE_REPAIR ?= hold`) on the threshold-only repair's database
+(`make repair-vt`). The threshold-only repair swaps cells between threshold
+flavours only, so no cell moves and no wire is routed again, and took setup
+at SS from -46.2 ps to +1.1 ps (runs 013 and 014). The hold step then adds
+63 hold buffers, moves no other cell and routes only their 126 nets
+again, with the 5 nets of one register whose pin stopped earlier
+incremental routes (one of them a gated-clock leaf net); it took hold at FF from -5.6 ps to +4.1 ps
+for 0.4 ps of setup (run 015). The three earlier repairs that routed
+again lost more than they won: full second routes, and an incremental
+route after clock-buffer changes (runs 010 to 012; `POST_ROUTE_REPAIR=1`
+runs that full repair).
+The leakage ECO swaps 51,937 cells from LVT to RVT by slack and removes 40%
+of the standard cells' leakage at FF and 41% at SS with no timing made
+worse; its sign-off on `signoff/bvh_eco.toml` ends SIGNOFF OPEN with 27
+checks passing, setup and hold among them, and the frozen checks (no cell
+added, removed or moved, no net rerouted, ports, logic, tree and every
+routed layer unchanged), with the same three classes open.
 The views pass their check in a top of one instance at SS and FF.
 Of the project's own checks, scan shift through all 16 chains of the final
 netlist, the four-state reset simulation, the floorplan check and the Vt mix
-pass; the clock arrival fails at 73.6 ps.
+pass; the clock arrival fails at 73.4 ps.
 `signoff run --release` was not run, because it allows no open item.
 Figures that rest on the SRAMs' typical-only Liberty (every path through a
 macro) are estimates.
@@ -106,10 +116,10 @@ OpenROAD-flow-scripts' ASAP7 platform at `$FLOW_HOME/platforms/asap7`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model self-test, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement (without timing-driven placement), the floorplan check and `signoff run --early` on the placed database |
-| `make signoff` | the whole flow from synthesis through the threshold-only repair to GDS, then `signoff run signoff/bvh.toml` in both modes (`func`, `shift`) at SS, TT and FF, beside it the project's own checks (scan shift through every chain, the four-state reset simulation, the floorplan check, the Vt mix and the clock arrival at the port registers on the final layout) and the leakage ECO, then `signoff run signoff/bvh_eco.toml` beside the hand-off views and their check |
+| `make signoff` | the whole flow from synthesis through the threshold-only repair and the hold repair to GDS, then `signoff run signoff/bvh.toml` in both modes (`func`, `shift`) at SS, TT and FF, beside it the project's own checks (scan shift through every chain, the four-state reset simulation, the floorplan check, the Vt mix and the clock arrival at the port registers on the final layout) and the leakage ECO, then `signoff run signoff/bvh_eco.toml` beside the hand-off views and their check |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `final` | the flow stage by stage, each with its database under `build/`; a stage reruns only when the content of one of its inputs changes |
-| `make repair-vt` | the threshold-only post-route repair, whose database the final stage reads by default: setup, slew and hold by threshold swaps on the routed database, no cell moved and no wire routed again (`POST_ROUTE_REPAIR=0` reads the route stage's database instead) |
-| `make repair` | the post-route repair stage: slew, capacitance, setup and hold on the extracted routing, then a route of the repaired database on the repair's guides (every net by default, `REPAIR_REROUTE=changed` for the changed nets alone), a second route of the nets of any violation left, and fill |
+| `make repair-vt` | the threshold-only post-route repair: setup, slew and hold by threshold swaps on the routed database, no cell moved and no wire routed again (`POST_ROUTE_REPAIR=vt` has the final stage read its database, `POST_ROUTE_REPAIR=0` the route stage's) |
+| `make repair` | the post-route repair stage, whose database the final stage reads by default: with `POST_ROUTE_REPAIR=hold` (the default) hold buffers alone on the threshold-only repair's database; with `POST_ROUTE_REPAIR=1` slew, capacitance, setup and hold on the route stage's database; then a route of the nets that repair changed on the repair's guides (`REPAIR_REROUTE=all` routes every net again), a second route of the nets of any new violation, and fill |
 | `make ir` | the flow's own static IR drop estimate on the final layout, at SS with default activity |
 | `make units` | a second synthesis that keeps the hierarchy, and the size of each unit |
 | `make buffer-report` | the buffers of the final layout by purpose (clock tree, scan enable, ports, slew and fanout, setup, hold) |
@@ -119,21 +129,22 @@ OpenROAD-flow-scripts' ASAP7 platform at `$FLOW_HOME/platforms/asap7`.
 | `python3 model/gen_cases.py` | regenerates the test cases under `tests/cases/` |
 
 `.ci/run` calls `make ci`.
-In run 014 the stages through routing and then `make signoff` took 6 hours
-11 minutes in all (18:01 to 00:12; 8 threads, 14 for the router, 8 and 6
-sign-off jobs) on a machine that placed the design in 62 minutes, against
-22 in run 011 with the same placement inputs and threads: synthesis, floorplan
-and grid 10 minutes, placement 62, the clock tree 15, global route 19,
-detailed routing 88 (44.9 GB at its peak, so nothing else may run beside
-it), the threshold-only repair 18, the final stage and GDS 12, the level's
-sign-off 93 beside the own checks (16) and the ECO (39), and the ECO's
-sign-off 91 beside the views (22) and their check.
-From synthesis to the level's verdict took 5 hours 18 minutes, over the
-five-hour aim on this machine; on run 011's machine the same stages took
-2 hours 24 minutes to the level's verdict and about three and a quarter
-hours to the views.
-The post-route repair stage (`POST_ROUTE_REPAIR=1`) adds about 50 minutes
-and also needs the machine to itself (46 GB).
+In run 014 the stages from synthesis through routing and the threshold-only
+repair took 3 hours 32 minutes on this machine (8 threads, 14 for the
+router): synthesis, floorplan and grid 10 minutes, placement 62 (22 on run
+011's machine with the same inputs and threads), the clock tree 15, global
+route 19, detailed routing 88 (44.9 GB at its peak) and the threshold-only
+repair 18.
+In run 015 the hold repair took 60 minutes (7 for repair, 49 for the route
+of its nets, 46.2 GB at the router's peak, so nothing may run beside it),
+the final stage 24 and its GDS and picture 9, the level's sign-off 93
+(8 jobs) beside the own checks (14) and the ECO (32, GDS included), and
+the ECO's sign-off 99 (6 jobs) beside the views (18) and their check.
+From synthesis to the level's verdict these stage times add up to 6 hours
+38 minutes on this machine, over the five-hour aim: placement and the
+detailed router are the largest shares, and the hold repair's route adds
+an hour; on run 011's machine the stages to the level's verdict, without
+the hold repair, took 2 hours 24 minutes.
 CI took 15.4 minutes on commit ca83cf4 (a clean clone with an empty home, on
 an idle machine) and 18.8 minutes on commit ceb9600 beside the ECO's
 sign-off with `SIGNOFF_JOBS=4`.

@@ -247,5 +247,18 @@ What stays open
   limit detour as much was not measured.
 - Clocks and routing: unchanged (the tree, its port-register skew at
   73.4 ps and clock slew of 91.7 ps at TT, and the M6 spacing violation).
-- Not run: ``make eco-fault``, ``make check-views-fault`` and the other
-  fault targets, and ``signoff run --release``, which allows no open item.
+- Not run: ``make eco-footprints-fault`` and the fault targets of the
+  earlier stages, and ``signoff run --release``, which allows no open item.
+
+Fault targets and CI
+--------------------
+
+After the sign-offs, on run 015's databases: ``make check-views-fault``
+failed the check on the copy of the views whose SS model has ``bn_ready``
+3 ns late, with that one port named (``FAIL bn setup: bn_ready -2002.7 ps``,
+``VIEWS FAIL ss: 1 failures``), and ``make eco-fault NUM_THREADS=3`` made
+the copy of the ECO without take-backs end in ECO FAIL with 4,572 endpoints
+below the margin at SS; both targets therefore passed.
+``.ci/run`` on a clean clone of commit 7adcdff with an empty home passed in
+29.2 minutes, beside the ECO fault target.
+

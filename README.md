@@ -146,8 +146,9 @@ detailed router are the largest shares, and the hold repair's route adds
 an hour; on run 011's machine the stages to the level's verdict, without
 the hold repair, took 2 hours 24 minutes.
 CI took 15.4 minutes on commit ca83cf4 (a clean clone with an empty home, on
-an idle machine) and 18.8 minutes on commit ceb9600 beside the ECO's
-sign-off with `SIGNOFF_JOBS=4`.
+an idle machine), 18.8 minutes on commit ceb9600 beside the ECO's
+sign-off with `SIGNOFF_JOBS=4`, and 29.2 minutes on commit 7adcdff on
+run 014's slower machine, beside the ECO's fault target.
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Documents

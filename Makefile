@@ -4,7 +4,7 @@ NUM_THREADS ?= 4
 # at 12, 40.3 GB at 8), so it takes the machine's cores with nothing beside it.
 ROUTE_THREADS ?= 14
 # The database that the final stage reads: see FINAL DATABASE below.
-POST_ROUTE_REPAIR ?= hold
+POST_ROUTE_REPAIR ?= slew
 PYTHON ?= python3
 SDC ?= constraints/bvh.sdc
 
@@ -163,23 +163,36 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
 REPAIR_REROUTE ?= changed
 # The clock step is off by default (run 012): REPAIR_CLOCK=1 turns it on.
 REPAIR_CLOCK ?= 0
+# With POST_ROUTE_REPAIR=slew the stage reads the same database and runs the
+# slew step (repair_design on an estimate calibrated to the routed nets'
+# detours), setup repair without new nets, and the hold step; the route
+# stage's violation against the keep-out's obstruction is routed again with
+# a clearance obstruction of OBSTRUCTION_CLEARANCE um beside it.
+OBSTRUCTION_CLEARANCE ?= 0.25
 ifeq ($(POST_ROUTE_REPAIR),hold)
 REPAIR_INPUT := $(REPAIR_VT_DIR)/repair_vt.odb
 REPAIR_STEPS := hold
 REPAIR_KEEP_NETS := $(ROUTE_DIR)/route_drc.rpt
+REPAIR_CLEARANCE :=
+else ifeq ($(POST_ROUTE_REPAIR),slew)
+REPAIR_INPUT := $(REPAIR_VT_DIR)/repair_vt.odb
+REPAIR_STEPS := slew setup hold
+REPAIR_KEEP_NETS := $(ROUTE_DIR)/route_drc.rpt
+REPAIR_CLEARANCE := $(OBSTRUCTION_CLEARANCE)
 else
 REPAIR_INPUT := $(ROUTE_DIR)/route.odb
 REPAIR_STEPS := design setup hold violations
 REPAIR_KEEP_NETS :=
+REPAIR_CLEARANCE :=
 endif
 REPAIR_ROUTE_RUN = STAGE_DIR=$(REPAIR_DIR) NUM_THREADS=$(ROUTE_THREADS) GUIDES=$(REPAIR_DIR)/repair.guide \
     DATABASE=$(REPAIR_DIR)/$(1) REROUTE=$(2) OUTPUT=$(3) DRC_REPORT=$(4) FILL=$(5) ACCESS_PINS=$(REPAIR_DIR)/access_pins.txt \
-    KEEP_NETS=$(REPAIR_KEEP_NETS) $(OPENROAD) flow/repair_route.tcl > $(REPAIR_DIR)/$(6).log 2>&1
+    KEEP_NETS=$(REPAIR_KEEP_NETS) OBSTRUCTION_CLEARANCE=$(REPAIR_CLEARANCE) $(OPENROAD) flow/repair_route.tcl > $(REPAIR_DIR)/$(6).log 2>&1
 REPAIR_ROUTE = $(REPAIR_ROUTE_RUN) || { tail -20 $(REPAIR_DIR)/$(6).log; exit 1; }
 
 $(REPAIR_DIR)/inputs.sha256: $(REPAIR_INPUT) FORCE
 	@mkdir -p $(REPAIR_DIR)
-	@echo "REPAIR_REROUTE=$(REPAIR_REROUTE) REPAIR_CLOCK=$(REPAIR_CLOCK) REPAIR_STEPS=$(REPAIR_STEPS) REPAIR_INPUT=$(REPAIR_INPUT)" > $(REPAIR_DIR)/mode.new
+	@echo "REPAIR_REROUTE=$(REPAIR_REROUTE) REPAIR_CLOCK=$(REPAIR_CLOCK) REPAIR_STEPS=$(REPAIR_STEPS) REPAIR_INPUT=$(REPAIR_INPUT) OBSTRUCTION_CLEARANCE=$(REPAIR_CLEARANCE)" > $(REPAIR_DIR)/mode.new
 	@if cmp -s $(REPAIR_DIR)/mode.new $(REPAIR_DIR)/mode.txt; then rm $(REPAIR_DIR)/mode.new; else mv $(REPAIR_DIR)/mode.new $(REPAIR_DIR)/mode.txt; fi
 	$(call stamp,$(REPAIR_DIR)/mode.txt flow/repair.tcl flow/repair_route.tcl flow/repair_access_pins.txt flow/corners.tcl flow/reports.tcl \
 	    $(SDC) $< $(ROUTE_DIR)/route.spef $(ROUTE_DIR)/route_drc.rpt)
@@ -235,7 +248,7 @@ $(REPAIR_VT_DIR)/repair_vt.odb: $(REPAIR_VT_DIR)/inputs.sha256 $(LIB_DIR)/unpack
 # route stage's, and POST_ROUTE_REPAIR=1 the full repair stage's, whose route
 # of the whole design took setup at SS to -150.8 ps in run 011 and, after
 # clock buffer changes, to -180.7 ps in run 012.
-ifneq ($(filter 1 hold,$(POST_ROUTE_REPAIR)),)
+ifneq ($(filter 1 hold slew,$(POST_ROUTE_REPAIR)),)
 FINAL_INPUT := $(REPAIR_DIR)/repair.odb
 else ifeq ($(POST_ROUTE_REPAIR),vt)
 FINAL_INPUT := $(REPAIR_VT_DIR)/repair_vt.odb

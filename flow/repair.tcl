@@ -208,15 +208,41 @@ puts "clock: the state measured in round $best_round is kept (latest port regist
 # REPAIR_STEPS names the steps that run: all three on the route stage's
 # database (POST_ROUTE_REPAIR=1), hold alone on the threshold-only repair's
 # (POST_ROUTE_REPAIR=hold), whose setup and slew swaps it keeps.
+# With POST_ROUTE_REPAIR=slew (slew setup hold) the slew step replaces the
+# design step on the threshold-only repair's database.
 set steps [expr {[info exists ::env(REPAIR_STEPS)] ? $::env(REPAIR_STEPS) : {design setup hold violations}}]
 foreach step $steps {
-    if {$step ni {design setup hold violations}} {
+    if {$step ni {design slew setup hold violations}} {
         error "unknown repair step $step in REPAIR_STEPS"
     }
 }
 puts "repair steps: $steps"
 if {"design" in $steps} {
     repair_design -slew_margin 5 -cap_margin 5
+}
+# SLEW ON A CALIBRATED ESTIMATE
+# repair_design finds the nets over the limit on the extracted wires, but
+# buffers and sizes them on its own Steiner estimate, which the nets over the
+# limit in run 015 outgrow: routed around the macros and the keep-out, they
+# are a median 2.05 times their half-perimeter long. For this step the
+# estimate's resistance and capacitance per um are both raised by
+# SLEW_DETOUR (2.0), so that a net of the estimate's length carries the
+# delay of one routed twice as long, and buffers stand at the spacing that
+# the routed nets need. On run 015's final database and extraction, this
+# left 16 pins over the limit in the repair session's own view (new nets on
+# wire-load models), against 416 with the estimate as it stands.
+if {"slew" in $steps} {
+    set detour [expr {[info exists ::env(SLEW_DETOUR)] ? $::env(SLEW_DETOUR) : 2.0}]
+    set channel [open $platform_dir/setRC.tcl]
+    set rc [read $channel]
+    close $channel
+    if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $rc -> wire_r wire_c]} {
+        error "no signal wire resistance and capacitance in $platform_dir/setRC.tcl"
+    }
+    set_wire_rc -signal -resistance [expr {$wire_r * $detour}] -capacitance [expr {$wire_c * $detour}]
+    puts "slew step: signal wire resistance and capacitance of the estimate times $detour: [expr {$wire_r * $detour}] and [expr {$wire_c * $detour}] per um"
+    repair_design -slew_margin 10 -cap_margin 5 -max_utilization 70
+    set_wire_rc -signal -resistance $wire_r -capacitance $wire_c
 }
 if {"setup" in $steps} {
     repair_timing -setup -sequence "vt_swap,sizeup,swap" -setup_margin 5 -repair_tns 100 -max_utilization 70

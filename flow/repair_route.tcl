@@ -57,6 +57,59 @@ if {$reroute in {changed all} && [info exists ::env(ACCESS_PINS)] && [file exist
     puts "$pins pins without access from earlier tries; wires of $removed nets on their cells removed"
 }
 
+# CLEARANCE AT OBSTRUCTIONS
+# A violation of the route stage against an obstruction (runs 010 to 015:
+# M6 of clock net clknet_1_1_0_clk_regs at a via67 0.069 um from the
+# keep-out's east edge) was kept by every later round of the router and by a
+# reroute of its net (run 012). With OBSTRUCTION_CLEARANCE
+# set (um), each such violation of the KEEP_NETS report gets an obstruction on
+# its layer over its box grown by that clearance for this session alone, and
+# its net loses its wires, so that the router has to leave that place. The
+# obstructions are removed before the database is written. The first session
+# alone does this; a violation left after it keeps its wires in the second.
+set clearances {}
+set cleared_nets {}
+if {$reroute in {changed all} && [info exists ::env(OBSTRUCTION_CLEARANCE)] && $::env(OBSTRUCTION_CLEARANCE) ne ""
+    && [info exists ::env(KEEP_NETS)] && $::env(KEEP_NETS) ne ""} {
+    set grow [expr {round($::env(OBSTRUCTION_CLEARANCE) * [$block getDbUnitsPerMicron])}]
+    set tech [$block getTech]
+    set channel [open $::env(KEEP_NETS)]
+    set sources ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            continue
+        }
+        if {![regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
+                -> x0 y0 x1 y1 layer_name]} {
+            continue
+        }
+        set nets [regexp -all -inline {net:\S+} $sources]
+        if {[string first obstruction $sources] < 0 || [llength $nets] == 0} {
+            continue
+        }
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            error "no layer $layer_name of a violation in $::env(KEEP_NETS)"
+        }
+        set units [$block getDbUnitsPerMicron]
+        set box [list [expr {round($x0 * $units) - $grow}] [expr {round($y0 * $units) - $grow}] \
+            [expr {round($x1 * $units) + $grow}] [expr {round($y1 * $units) + $grow}]]
+        lappend clearances [odb::dbObstruction_create $block $layer {*}$box]
+        puts "clearance obstruction on $layer_name at $box for [join $nets { }]"
+        foreach item $nets {
+            set name [string range $item 4 end]
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "no net $name of $::env(KEEP_NETS) in the database"
+            }
+            remove_wire $net
+            dict set cleared_nets $name 1
+        }
+    }
+    close $channel
+    puts "[llength $clearances] clearance obstructions; [dict size $cleared_nets] nets routed again beside them"
+}
+
 set route 1
 if {$reroute eq "all"} {
     set removed 0
@@ -83,7 +136,7 @@ if {$reroute eq "all"} {
     # hold step alone, the route stage's own violation stays as routed.
     if {[info exists ::env(KEEP_NETS)] && $::env(KEEP_NETS) ne ""} {
         foreach name [dict keys [report_nets $::env(KEEP_NETS)]] {
-            if {[dict exists $names $name]} {
+            if {[dict exists $names $name] && ![dict exists $cleared_nets $name]} {
                 dict unset names $name
                 puts "net $name keeps its wires: its violation was in $::env(KEEP_NETS)"
             }
@@ -108,6 +161,10 @@ if {$reroute eq "all"} {
 if {$route} {
     set_routing_layers -signal M2-M7 -clock M4-M7
     detailed_route -output_drc $out_dir/$::env(DRC_REPORT) -verbose 1 -droute_end_iter 30
+}
+
+foreach obstruction $clearances {
+    odb::dbObstruction_destroy $obstruction
 }
 
 if {$::env(FILL)} {

@@ -167,7 +167,9 @@ REPAIR_CLOCK ?= 0
 # slew step (repair_design on an estimate calibrated to the routed nets'
 # detours), setup repair without new nets, and the hold step; the route
 # stage's violation against the keep-out's obstruction is routed again with
-# a clearance obstruction of OBSTRUCTION_CLEARANCE um beside it.
+# a clearance obstruction of OBSTRUCTION_CLEARANCE um beside it. The nets
+# that repair changed are routed globally by a full global route, which
+# takes only the nets without wires (REPAIR_GLOBAL_ROUTE=full, run 016).
 OBSTRUCTION_CLEARANCE ?= 0.25
 ifeq ($(POST_ROUTE_REPAIR),hold)
 REPAIR_INPUT := $(REPAIR_VT_DIR)/repair_vt.odb
@@ -179,12 +181,14 @@ REPAIR_INPUT := $(REPAIR_VT_DIR)/repair_vt.odb
 REPAIR_STEPS := slew setup hold
 REPAIR_KEEP_NETS := $(ROUTE_DIR)/route_drc.rpt
 REPAIR_CLEARANCE := $(OBSTRUCTION_CLEARANCE)
+REPAIR_GLOBAL_ROUTE := full
 else
 REPAIR_INPUT := $(ROUTE_DIR)/route.odb
 REPAIR_STEPS := design setup hold violations
 REPAIR_KEEP_NETS :=
 REPAIR_CLEARANCE :=
 endif
+REPAIR_GLOBAL_ROUTE ?= incremental
 REPAIR_ROUTE_RUN = STAGE_DIR=$(REPAIR_DIR) NUM_THREADS=$(ROUTE_THREADS) GUIDES=$(REPAIR_DIR)/repair.guide \
     DATABASE=$(REPAIR_DIR)/$(1) REROUTE=$(2) OUTPUT=$(3) DRC_REPORT=$(4) FILL=$(5) ACCESS_PINS=$(REPAIR_DIR)/access_pins.txt \
     KEEP_NETS=$(REPAIR_KEEP_NETS) OBSTRUCTION_CLEARANCE=$(REPAIR_CLEARANCE) $(OPENROAD) flow/repair_route.tcl > $(REPAIR_DIR)/$(6).log 2>&1
@@ -192,7 +196,7 @@ REPAIR_ROUTE = $(REPAIR_ROUTE_RUN) || { tail -20 $(REPAIR_DIR)/$(6).log; exit 1;
 
 $(REPAIR_DIR)/inputs.sha256: $(REPAIR_INPUT) FORCE
 	@mkdir -p $(REPAIR_DIR)
-	@echo "REPAIR_REROUTE=$(REPAIR_REROUTE) REPAIR_CLOCK=$(REPAIR_CLOCK) REPAIR_STEPS=$(REPAIR_STEPS) REPAIR_INPUT=$(REPAIR_INPUT) OBSTRUCTION_CLEARANCE=$(REPAIR_CLEARANCE)" > $(REPAIR_DIR)/mode.new
+	@echo "REPAIR_REROUTE=$(REPAIR_REROUTE) REPAIR_CLOCK=$(REPAIR_CLOCK) REPAIR_STEPS=$(REPAIR_STEPS) REPAIR_INPUT=$(REPAIR_INPUT) OBSTRUCTION_CLEARANCE=$(REPAIR_CLEARANCE) REPAIR_GLOBAL_ROUTE=$(REPAIR_GLOBAL_ROUTE)" > $(REPAIR_DIR)/mode.new
 	@if cmp -s $(REPAIR_DIR)/mode.new $(REPAIR_DIR)/mode.txt; then rm $(REPAIR_DIR)/mode.new; else mv $(REPAIR_DIR)/mode.new $(REPAIR_DIR)/mode.txt; fi
 	$(call stamp,$(REPAIR_DIR)/mode.txt flow/repair.tcl flow/repair_route.tcl flow/repair_access_pins.txt flow/corners.tcl flow/reports.tcl \
 	    $(SDC) $< $(ROUTE_DIR)/route.spef $(ROUTE_DIR)/route_drc.rpt)
@@ -202,7 +206,7 @@ $(REPAIR_DIR)/inputs.sha256: $(REPAIR_INPUT) FORCE
 # wires of their cells' nets removed.
 $(REPAIR_DIR)/repair.odb: $(REPAIR_DIR)/inputs.sha256
 	STAGE_DIR=$(REPAIR_DIR) DATABASE=$(REPAIR_INPUT) SPEF=$(ROUTE_DIR)/route.spef SDC=$(SDC) NUM_THREADS=$(ROUTE_THREADS) REPAIR_CLOCK=$(REPAIR_CLOCK) \
-	    REPAIR_STEPS="$(REPAIR_STEPS)" ROUTE_DRC=$(ROUTE_DIR)/route_drc.rpt \
+	    REPAIR_STEPS="$(REPAIR_STEPS)" ROUTE_DRC=$(ROUTE_DIR)/route_drc.rpt REPAIR_GLOBAL_ROUTE=$(REPAIR_GLOBAL_ROUTE) \
 	    $(OPENROAD) flow/repair.tcl > $(REPAIR_DIR)/repair.log 2>&1 \
 	    || { tail -20 $(REPAIR_DIR)/repair.log; exit 1; }
 	@cat $(REPAIR_DIR)/timing_summary_before.txt $(REPAIR_DIR)/timing_summary_placed.txt

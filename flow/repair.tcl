@@ -57,7 +57,25 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
+# GLOBAL ROUTE OF THE REPAIRED NETS
+# REPAIR_GLOBAL_ROUTE=incremental (the default) routes the nets that repair
+# changed on the global router's incremental mode. With 1,673 such nets after
+# the slew step, that mode's maze routing had not ended after 75 minutes
+# (run 016), with or without the route stage's layers and capacity
+# adjustments; REPAIR_GLOBAL_ROUTE=full then routes the whole design globally
+# after repair, as the route stage's global route does (16 minutes there),
+# and the detailed router takes the guides of the nets without wires only.
+set global_mode [expr {[info exists ::env(REPAIR_GLOBAL_ROUTE)] ? $::env(REPAIR_GLOBAL_ROUTE) : "incremental"}]
+if {$global_mode ni {incremental full}} {
+    error "REPAIR_GLOBAL_ROUTE is $global_mode, not incremental or full"
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.7
+set_global_routing_layer_adjustment M3 0.5
+set_global_routing_layer_adjustment M4-M7 0.15
+if {$global_mode eq "incremental"} {
+    global_route -start_incremental
+}
 
 # CLOCK TREE: PORT REGISTERS AND CLOCK SLEW
 # Run 011 left the AXI write-address registers up to 73.6 ps after the mean
@@ -320,7 +338,12 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "repair touched $touched nets; $swapped cells are new or of another footprint"
-global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+if {$global_mode eq "incremental"} {
+    global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion.rpt -verbose
+} else {
+    global_route -congestion_iterations 50 -congestion_report_file $out_dir/congestion.rpt \
+        -resistance_aware -critical_nets_percentage 10 -verbose
+}
 
 # The route follows in a session of its own (flow/repair_route.tcl).
 write_db $out_dir/repair_placed.odb

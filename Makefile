@@ -4,7 +4,7 @@ NUM_THREADS ?= 4
 # at 12, 40.3 GB at 8), so it takes the machine's cores with nothing beside it.
 ROUTE_THREADS ?= 14
 # The database that the final stage reads: see FINAL DATABASE below.
-POST_ROUTE_REPAIR ?= slew
+POST_ROUTE_REPAIR ?= hold
 PYTHON ?= python3
 SDC ?= constraints/bvh.sdc
 
@@ -169,7 +169,11 @@ REPAIR_CLOCK ?= 0
 # stage's violation against the keep-out's obstruction is routed again with
 # a clearance obstruction of OBSTRUCTION_CLEARANCE um beside it. The nets
 # that repair changed are routed globally by a full global route, which
-# takes only the nets without wires (REPAIR_GLOBAL_ROUTE=full, run 016).
+# takes only the nets without wires (REPAIR_GLOBAL_ROUTE=full). In run 016
+# this left 57 pins over the slew limit and no router violation, but its
+# BUFx2 long-wire buffers, sized with no wire on their nets, took setup at
+# SS to -164.0 ps, so it is not the default. The hold repair takes the
+# clearance obstruction with REPAIR_CLEARANCE=0.25 on make's command line.
 OBSTRUCTION_CLEARANCE ?= 0.25
 ifeq ($(POST_ROUTE_REPAIR),hold)
 REPAIR_INPUT := $(REPAIR_VT_DIR)/repair_vt.odb

@@ -356,3 +356,13 @@ again one clock net, the gated leaf of the register whose pin it frees
 before its route (``flow/repair_access_pins.txt``), so the latest port register reads 73.5 ps after
 the mean at SS and 60.9 ps at TT in sign-off (69 and 4 of 904 over
 58.8 ps), and the clock slew at TT 91.7 ps on the same 11 pins.
+
+A threshold swap of the tree's buffers changes no wire, since the three
+flavours of a cell share one layout. Measured outside the flow on run
+015's final database and extraction (runs/016), SLVT at their size on the
+14 buffers of the late port registers' paths whose subtrees hold at most
+300 sinks (11 leaf buffers, ``clkbuf_5_19_0_clk_regs``,
+``clkbuf_5_7_0_clk_regs`` and ``clkbuf_5_17_0_clk_regs``; the wire buffers
+on those paths were SLVT already) brought the latest port register from 73.4 ps to 56.4 ps from
+the mean at SS and FF, for 3.6 ps of setup at SS and no change of hold at
+FF. It is not yet a step of the flow, and TT was not measured.

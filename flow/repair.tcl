@@ -58,23 +58,24 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 # GLOBAL ROUTE OF THE REPAIRED NETS
-# REPAIR_GLOBAL_ROUTE=incremental (the default) routes the nets that repair
-# changed on the global router's incremental mode. With 1,673 such nets after
-# the slew step, that mode's maze routing had not ended after 75 minutes
-# (run 016), with or without the route stage's layers and capacity
-# adjustments; REPAIR_GLOBAL_ROUTE=full then routes the whole design globally
-# after repair, as the route stage's global route does (16 minutes there),
-# and the detailed router takes the guides of the nets without wires only.
+# REPAIR_GLOBAL_ROUTE=incremental (the default, run 015) routes the nets that
+# repair changed on the global router's incremental mode. With the 1,673 nets
+# of the slew step that mode took about 85 minutes (run 016);
+# REPAIR_GLOBAL_ROUTE=full instead runs the global router on the route
+# stage's layers and capacity adjustments after repair, which routes only
+# the nets without wires (5 minutes in run 016), and the detailed router
+# takes their guides.
 set global_mode [expr {[info exists ::env(REPAIR_GLOBAL_ROUTE)] ? $::env(REPAIR_GLOBAL_ROUTE) : "incremental"}]
 if {$global_mode ni {incremental full}} {
     error "REPAIR_GLOBAL_ROUTE is $global_mode, not incremental or full"
 }
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.7
-set_global_routing_layer_adjustment M3 0.5
-set_global_routing_layer_adjustment M4-M7 0.15
 if {$global_mode eq "incremental"} {
     global_route -start_incremental
+} else {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2 0.7
+    set_global_routing_layer_adjustment M3 0.5
+    set_global_routing_layer_adjustment M4-M7 0.15
 }
 
 # CLOCK TREE: PORT REGISTERS AND CLOCK SLEW
@@ -339,7 +340,7 @@ foreach inst [$block getInsts] {
 }
 puts "repair touched $touched nets; $swapped cells are new or of another footprint"
 if {$global_mode eq "incremental"} {
-    global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion.rpt -verbose
+    global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 } else {
     global_route -congestion_iterations 50 -congestion_report_file $out_dir/congestion.rpt \
         -resistance_aware -critical_nets_percentage 10 -verbose

@@ -163,3 +163,16 @@ the stage says otherwise.
      - 0
      - 1 router violation (the same); DRC and LVS pass
      - 17,265 cells, 15,840 macros
+   * - 016-slew-repair
+     - 7a85a2d, 0c835c8
+     - slew, setup and hold steps of the repair stage on the threshold-only
+       repair's database (774 buffers, 101 resized, 63 hold buffers), full
+       global route of the 1,673 changed nets, the route stage's violation
+       routed beside a clearance obstruction; final database (sign-off not
+       run): slew misses 1,161 to 57 pins, no router violation, setup failed
+     - -0.164 (final stage)
+     - -19.98
+     - -0.004 at FF (final stage)
+     - 0
+     - 0 router violations
+     - 17,328 cells, 15,840 macros

@@ -76,6 +76,20 @@ Three classes stay open in `signoff/pending`:
 - clocks: the AXI writer's port registers up to 73.5 ps from the mean
   arrival against 58.8 ps, and 91.7 ps of clock slew at TT on 11 pins.
 
+Run 016 (commits 7a85a2d and 0c835c8, `POST_ROUTE_REPAIR=slew`) tried the
+slew class and the routing class after routing, on the same threshold-only
+repair's database: slew repair on an estimate with twice the wire
+resistance and capacitance, to match the routed nets' detours, and the
+route stage's violation routed again beside a clearance obstruction. Its
+final stage read 57 pins over the slew limit (1,161 in run 015's) and no
+router violation, but setup at SS fell to -164.0 ps, because the repair
+made 688 of its 774 buffers BUFx2 long-wire buffers, sized with no wire on
+their nets; it was not signed off, and run 015's database stays the
+delivered one. In a session outside the flow, a threshold swap to SLVT of
+14 clock buffers on the late port registers' paths brought them within
+58.8 ps at SS and FF on run 015's database, with no wire changed
+(runs/016). Neither has been put into a signed-off run yet.
+
 The final database is the repair stage's hold step (`make repair`,
 `POST_ROUTE_REPAIR ?= hold`) on the threshold-only repair's database
 (`make repair-vt`). The threshold-only repair swaps cells between threshold
@@ -116,10 +130,10 @@ OpenROAD-flow-scripts' ASAP7 platform at `$FLOW_HOME/platforms/asap7`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model self-test, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement (without timing-driven placement), the floorplan check and `signoff run --early` on the placed database |
-| `make signoff` | the whole flow from synthesis through the threshold-only repair and the hold repair to GDS, then `signoff run signoff/bvh.toml` in both modes (`func`, `shift`) at SS, TT and FF, beside it the project's own checks (scan shift through every chain, the four-state reset simulation, the floorplan check, the Vt mix and the clock arrival at the port registers on the final layout) and the leakage ECO, then `signoff run signoff/bvh_eco.toml` beside the hand-off views and their check |
+| `make signoff` | the whole flow from synthesis through the threshold-only repair and the post-route repair to GDS, then `signoff run signoff/bvh.toml` in both modes (`func`, `shift`) at SS, TT and FF, beside it the project's own checks (scan shift through every chain, the four-state reset simulation, the floorplan check, the Vt mix and the clock arrival at the port registers on the final layout) and the leakage ECO, then `signoff run signoff/bvh_eco.toml` beside the hand-off views and their check |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `final` | the flow stage by stage, each with its database under `build/`; a stage reruns only when the content of one of its inputs changes |
 | `make repair-vt` | the threshold-only post-route repair: setup, slew and hold by threshold swaps on the routed database, no cell moved and no wire routed again (`POST_ROUTE_REPAIR=vt` has the final stage read its database, `POST_ROUTE_REPAIR=0` the route stage's) |
-| `make repair` | the post-route repair stage, whose database the final stage reads by default: with `POST_ROUTE_REPAIR=hold` (the default) hold buffers alone on the threshold-only repair's database; with `POST_ROUTE_REPAIR=1` slew, capacitance, setup and hold on the route stage's database; then a route of the nets that repair changed on the repair's guides (`REPAIR_REROUTE=all` routes every net again), a second route of the nets of any new violation, and fill |
+| `make repair` | the post-route repair stage, whose database the final stage reads by default: with `POST_ROUTE_REPAIR=slew` (the default) slew repair on an estimate calibrated to the routed nets' detours, setup repair without new nets and hold buffers on the threshold-only repair's database, with a full global route that takes the changed nets only, and the route stage's violation at the keep-out routed again beside a clearance obstruction; with `POST_ROUTE_REPAIR=hold` hold buffers alone on that database (run 015); with `POST_ROUTE_REPAIR=1` slew, capacitance, setup and hold on the route stage's database; then a route of the nets that repair changed on the repair's guides (`REPAIR_REROUTE=all` routes every net again), a second route of the nets of any new violation, and fill |
 | `make ir` | the flow's own static IR drop estimate on the final layout, at SS with default activity |
 | `make units` | a second synthesis that keeps the hierarchy, and the size of each unit |
 | `make buffer-report` | the buffers of the final layout by purpose (clock tree, scan enable, ports, slew and fanout, setup, hold) |
@@ -140,6 +154,11 @@ of its nets, 46.2 GB at the router's peak, so nothing may run beside it),
 the final stage 24 and its GDS and picture 9, the level's sign-off 93
 (8 jobs) beside the own checks (14) and the ECO (32, GDS included), and
 the ECO's sign-off 99 (6 jobs) beside the views (18) and their check.
+In run 016 the repair stage with its slew step took 67 minutes (13 for the
+repair session with its full global route of the 1,673 changed nets, 54
+for their route, 45.6 GB at the router's peak) and the final stage 10 with
+its GDS and picture; the incremental global route of the same nets had
+taken about 85 minutes.
 From synthesis to the level's verdict these stage times add up to 6 hours
 38 minutes on this machine, over the five-hour aim: placement and the
 detailed router are the largest shares, and the hold repair's route adds

@@ -148,6 +148,22 @@ the build folder for the next attempt.
 Sessions outside the flow
 -------------------------
 
+Setup by sizing on run 016's own routes: on its final database and SPEF,
+``repair_timing -setup -sequence "sizeup,vt_swap,swap" -setup_margin 5``
+(with ``global_route -start_incremental`` first) found 193 endpoints and
+resized 41 cells (36 larger, 5 threshold swaps) and swapped the pins of 2,
+taking setup at SS from -164.0 ps to +7.5 ps, TNS 0, on that extraction;
+hold at FF stayed at -4.1 ps, since no hold step ran. Commit 9b5087a made
+this a stage (``make repair-setup``: extraction of the repair stage's
+routed database in a session of its own, then ``flow/repair.tcl`` with the
+setup and hold steps). Its run from 09:45 extracted the database, found
+the same 193 endpoints, and stopped with a segmentation fault in the
+global router's callback of the first resize (``GlobalRouter::addDirtyNet``
+from ``dbInst::swapMaster``), because with ``REPAIR_GLOBAL_ROUTE=full`` the
+repair session starts no incremental global route before it resizes; the
+side session above first crashed the same way. The stage was taken out
+again (the commit after it), and nothing of it was routed.
+
 A threshold swap of clock buffers, on run 015's final database and
 extraction (its wires unchanged, since the flavours share one layout):
 the 119 port registers more than 45 ps from the mean at SS or FF were
@@ -201,9 +217,10 @@ What stays open
   and ``POST_ROUTE_REPAIR=slew`` keeps this run's stage.
 - The next attempt at slew keeps the calibrated estimate and the full
   global route, and sizes the new buffers on the routed wires before
-  sign-off: a setup and slew pass by sizing on the extraction of this
-  run's routed database (its nets keep their parasitics when a driver
-  changes size), then a route of the resized cells' nets.
+  sign-off: the setup round of commit 9b5087a with an incremental global
+  route started before its resizes (or the full global route's callbacks
+  set up otherwise), on this run's routed database, which the build
+  folder keeps, then a route of the resized cells' nets.
 - Routing: the clearance obstruction is ready for the hold repair as
   well (``make repair POST_ROUTE_REPAIR=hold REPAIR_CLEARANCE=0.25``),
   which was not run.

@@ -167,7 +167,7 @@ the hold repair, took 2 hours 24 minutes.
 CI took 15.4 minutes on commit ca83cf4 (a clean clone with an empty home, on
 an idle machine), 18.8 minutes on commit ceb9600 beside the ECO's
 sign-off with `SIGNOFF_JOBS=4`, and 29.2 minutes on commit 7adcdff on
-run 014's slower machine, beside the ECO's fault target.
+run 014's slower machine, beside the ECO's fault target. On commit e0f86c0 it took 26.9 minutes on a clean clone with an empty home, beside run 016's setup-round session.
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Documents

@@ -4,7 +4,7 @@ NUM_THREADS ?= 4
 # at 12, 40.3 GB at 8), so it takes the machine's cores with nothing beside it.
 ROUTE_THREADS ?= 14
 # The database that the final stage reads: see FINAL DATABASE below.
-POST_ROUTE_REPAIR ?= hold
+POST_ROUTE_REPAIR ?= slew
 PYTHON ?= python3
 SDC ?= constraints/bvh.sdc
 
@@ -228,6 +228,55 @@ $(REPAIR_DIR)/repair.odb: $(REPAIR_DIR)/inputs.sha256
 	$(call REPAIR_ROUTE,repair_routed.odb,$(REPAIR_DIR)/route_drc_first.rpt,repair.odb,route_drc.rpt,1,repair_route_violations)
 	@tail -3 $(REPAIR_DIR)/route_drc.rpt
 
+# SETUP ROUND ON THE REPAIRED ROUTES
+# With POST_ROUTE_REPAIR=slew the slew step's buffers are sized on nets that
+# carry no wire until routed (EST-0027); in run 016 688 of them were BUFx2
+# and setup at SS fell to -164.0 ps once routed. This stage extracts the
+# repair stage's routed database (flow/extract.tcl, in a session of its own)
+# and runs flow/repair.tcl on it: the late port registers' clock buffers to
+# SLVT (REPAIR_CLOCK=vt), larger drivers for the nets still over the slew
+# limit, setup by sizing and hold buffers, which add no other net, on the
+# global router's incremental mode, which must be started before the first
+# resize. The nets that changed are routed as in the repair
+# stage. On run 016's final database and SPEF, sizing first reached +7.5 ps
+# at SS with 41 cells resized (runs/016).
+REPAIR_SETUP_DIR := $(BUILD)/repair_setup
+SETUP_ROUTE_RUN = STAGE_DIR=$(REPAIR_SETUP_DIR) NUM_THREADS=$(ROUTE_THREADS) GUIDES=$(REPAIR_SETUP_DIR)/repair.guide \
+    DATABASE=$(REPAIR_SETUP_DIR)/$(1) REROUTE=$(2) OUTPUT=$(3) DRC_REPORT=$(4) FILL=$(5) \
+    ACCESS_PINS=$(REPAIR_SETUP_DIR)/access_pins.txt KEEP_NETS= OBSTRUCTION_CLEARANCE= \
+    $(OPENROAD) flow/repair_route.tcl > $(REPAIR_SETUP_DIR)/$(6).log 2>&1
+
+.PHONY: repair-setup
+repair-setup: $(REPAIR_SETUP_DIR)/repair.odb
+
+$(REPAIR_SETUP_DIR)/inputs.sha256: $(REPAIR_DIR)/repair.odb FORCE
+	$(call stamp,flow/extract.tcl flow/repair.tcl flow/repair_route.tcl flow/corners.tcl flow/reports.tcl $(SDC) $<)
+
+$(REPAIR_SETUP_DIR)/repair.odb: $(REPAIR_SETUP_DIR)/inputs.sha256
+	STAGE_DIR=$(REPAIR_SETUP_DIR) DATABASE=$(REPAIR_DIR)/repair.odb EXTRACT_SESSION=1 \
+	    $(OPENROAD) flow/extract.tcl > $(REPAIR_SETUP_DIR)/extract.log 2>&1 \
+	    || { tail -20 $(REPAIR_SETUP_DIR)/extract.log; exit 1; }
+	STAGE_DIR=$(REPAIR_SETUP_DIR) DATABASE=$(REPAIR_SETUP_DIR)/extracted.odb SPEF=$(REPAIR_SETUP_DIR)/extracted.spef \
+	    SDC=$(SDC) NUM_THREADS=$(ROUTE_THREADS) REPAIR_CLOCK=vt REPAIR_STEPS="size setup hold" REPAIR_GLOBAL_ROUTE=incremental \
+	    REPAIR_SETUP_SEQUENCE="sizeup,vt_swap,swap" \
+	    $(OPENROAD) flow/repair.tcl > $(REPAIR_SETUP_DIR)/repair.log 2>&1 \
+	    || { tail -20 $(REPAIR_SETUP_DIR)/repair.log; exit 1; }
+	@cat $(REPAIR_SETUP_DIR)/timing_summary_before.txt
+	: > $(REPAIR_SETUP_DIR)/access_pins.txt
+	for try in 1 2 3 4; do \
+	    if $(call SETUP_ROUTE_RUN,repair_placed.odb,changed,repair_routed.odb,route_drc_first.rpt,0,repair_route_$$try); then \
+	        break; \
+	    fi; \
+	    pins=`sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(REPAIR_SETUP_DIR)/repair_route_$$try.log`; \
+	    if [ -z "$$pins" ] || [ $$try -eq 4 ]; then tail -20 $(REPAIR_SETUP_DIR)/repair_route_$$try.log; exit 1; fi; \
+	    echo "route try $$try stopped on a pin without access: $$pins"; \
+	    echo "$$pins" >> $(REPAIR_SETUP_DIR)/access_pins.txt; \
+	done
+	@tail -3 $(REPAIR_SETUP_DIR)/route_drc_first.rpt
+	$(call SETUP_ROUTE_RUN,repair_routed.odb,$(REPAIR_SETUP_DIR)/route_drc_first.rpt,repair.odb,route_drc.rpt,1,repair_route_violations) \
+	    || { tail -20 $(REPAIR_SETUP_DIR)/repair_route_violations.log; exit 1; }
+	@tail -3 $(REPAIR_SETUP_DIR)/route_drc.rpt
+
 # THRESHOLD-ONLY POST-ROUTE REPAIR
 # Setup, slew and hold on the routed database by threshold swaps alone
 # (flow/repair_vt.tcl, with the ECO's procedures in eco/swap.tcl): no cell
@@ -256,7 +305,9 @@ $(REPAIR_VT_DIR)/repair_vt.odb: $(REPAIR_VT_DIR)/inputs.sha256 $(LIB_DIR)/unpack
 # route stage's, and POST_ROUTE_REPAIR=1 the full repair stage's, whose route
 # of the whole design took setup at SS to -150.8 ps in run 011 and, after
 # clock buffer changes, to -180.7 ps in run 012.
-ifneq ($(filter 1 hold slew,$(POST_ROUTE_REPAIR)),)
+ifeq ($(POST_ROUTE_REPAIR),slew)
+FINAL_INPUT := $(REPAIR_SETUP_DIR)/repair.odb
+else ifneq ($(filter 1 hold,$(POST_ROUTE_REPAIR)),)
 FINAL_INPUT := $(REPAIR_DIR)/repair.odb
 else ifeq ($(POST_ROUTE_REPAIR),vt)
 FINAL_INPUT := $(REPAIR_VT_DIR)/repair_vt.odb
@@ -265,7 +316,7 @@ FINAL_INPUT := $(ROUTE_DIR)/route.odb
 endif
 
 $(FINAL_DIR)/inputs.sha256: $(FINAL_INPUT) FORCE
-	$(call stamp,flow/final.tcl flow/corners.tcl flow/reports.tcl flow/layout_image.py $(SDC) $<)
+	$(call stamp,flow/final.tcl flow/extract.tcl flow/corners.tcl flow/reports.tcl flow/layout_image.py $(SDC) $<)
 
 $(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha256
 	STAGE_DIR=$(FINAL_DIR) DATABASE=$(FINAL_INPUT) SDC=$(SDC) \

@@ -7,23 +7,9 @@ read_db $::env(DATABASE)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
-# NET NAMES
-# A net that bears an instance's name loses its parasitics in every SPEF
-# reader, since a node such as scan_enable_0_174:270 reads as pin 270 of the
-# instance. Run 010 placed 1,132 scan-enable buffers whose output nets had
-# their names, so any such net is renamed here, before extraction.
+source $::env(FLOW_DIR)/extract.tcl
 set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        if {![$net rename ${name}_net]} {
-            error "net $name could not be renamed"
-        }
-        incr renamed
-    }
-}
-puts "nets renamed apart from instances: $renamed"
+rename_instance_nets $block
 
 # DATABASE, DEF AND NETLIST
 # Written before extraction, which drops the router's patches.
@@ -32,10 +18,8 @@ write_def $out_dir/$top.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out_dir/$top.v
 write_verilog -include_pwr_gnd -remove_cells {TAPCELL* FILLER* DECAP*} $out_dir/${top}_pg.v
 
-# EXTRACTION
-# The kit has one set of extraction rules, so both corners read one SPEF.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/$top.spef
+# EXTRACTION (flow/extract.tcl)
+extract_routed $platform_dir $out_dir/$top.spef
 read_spef -corner slow $out_dir/$top.spef
 read_spef -corner fast $out_dir/$top.spef
 

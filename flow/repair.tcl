@@ -217,6 +217,214 @@ dict for {round changes} $clock_rounds {
 }
 puts "clock: the state measured in round $best_round is kept (latest port register [format %.1f $best_latest] ps after the mean)"
 
+# THRESHOLD OF THE LATE PORT REGISTERS' CLOCK PATHS
+# With REPAIR_CLOCK=vt the buffers on the clock paths of the port registers
+# more than 45 ps from the mean at SS or FF go to SLVT at their own size,
+# which keeps every cell where it is and every wire as routed. Only buffers
+# that feed at most 300 registers are swapped: on run 015's database this
+# took the AXI writer's registers from 73.4 ps to 56.4 ps from the mean for
+# 3.6 ps of setup, where swapping the branches of up to 1,000 registers as
+# well moved so many capture clocks that setup lost 9.5 ps (runs/016).
+proc clock_path_sinks {inst} {
+    upvar #0 clock_path_sink_counts counts
+    set name [$inst getName]
+    if {[info exists counts($name)]} {
+        return $counts($name)
+    }
+    set count 0
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} {
+        set output [$inst findITerm GCLK]
+    }
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal] && ![$iterm isClocked]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[regexp {^(BUF|ICG)} [[$load getMaster] getName]]} {
+                incr count [clock_path_sinks $load]
+            } else {
+                incr count
+            }
+        }
+    }
+    set counts($name) $count
+    return $count
+}
+
+proc clock_driver {inst term} {
+    set iterm [$inst findITerm $term]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return ""
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+            return [$driver getInst]
+        }
+    }
+    return ""
+}
+
+if {[info exists ::env(REPAIR_CLOCK)] && $::env(REPAIR_CLOCK) eq "vt"} {
+    set clock_vt_late 45.0
+    set clock_vt_sinks 300
+    lassign [::clock_arrival::measure clk] name pins means
+    set late_registers {}
+    dict for {pin corners} $pins {
+        if {![dict exists $port_registers [get_full_name [$pin instance]]]} {
+            continue
+        }
+        foreach corner {slow fast} {
+            set from_mean [sta::time_sta_ui [expr {[dict get $corners $corner] - [dict get $means $corner]}]]
+            if {$from_mean > $clock_vt_late} {
+                dict set late_registers [sta::sta_to_db_inst [$pin instance]] 1
+            }
+        }
+    }
+    set swapped {}
+    foreach inst [dict keys $late_registers] {
+        set buffer [clock_driver $inst [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "CK"}]]
+        while {$buffer ne ""} {
+            set master [[$buffer getMaster] getName]
+            if {![regexp {^(BUF|ICG)} $master]} {
+                break
+            }
+            set faster [faster_threshold $master]
+            if {$faster ne "" && [clock_path_sinks $buffer] <= $clock_vt_sinks} {
+                replace_cell [$buffer getName] $faster
+                dict set swapped [$buffer getName] "$master > $faster"
+            }
+            set buffer [clock_driver $buffer [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+        }
+    }
+    dict for {name change} $swapped {
+        puts "clock buffer $name: $change"
+    }
+    lassign [::clock_arrival::measure clk] name pins means
+    set latest -1e9
+    dict for {pin corners} $pins {
+        if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+            foreach corner {slow fast} {
+                set latest [expr {max($latest, abs([dict get $corners $corner] - [dict get $means $corner]))}]
+            }
+        }
+    }
+    puts "clock threshold step: [dict size $late_registers] port registers over $clock_vt_late ps, [dict size $swapped] buffers to SLVT,\
+        port registers now within [format %.1f [sta::time_sta_ui $latest]] ps of the mean at SS and FF"
+
+    # Clock pins are held to 60 ps of slew at TT, which this session does
+    # not load. On run 016's tree a clock pin's slew at SS was 1.23 to 1.41
+    # times that at TT, so 80 ps at SS is taken as the limit here. Two nets
+    # were over it in run 016. A branch buffer drove one register 91 um
+    # away, which no buffer size brings within the limit (77.9 ps at TT with
+    # BUFx24), so such a register moves to the nearest leaf buffer below the
+    # same clock gate or root. A leaf with two FIFO macros' clock pins
+    # (50 fF) needed BUFx16f in SLVT, so the drivers of the pins still over
+    # the limit get the next larger clock buffer in SLVT, one size a round.
+    set clock_pin_slew_limit 80.0
+    proc clock_source {inst} {
+        while {[regexp {^BUF} [[$inst getMaster] getName]]} {
+            set above [clock_driver $inst A]
+            if {$above eq ""} {
+                return [[[$inst findITerm A] getNet] getName]
+            }
+            set inst $above
+        }
+        return [$inst getName]
+    }
+    proc is_leaf_buffer {inst} {
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+                return 0
+            }
+        }
+        return 1
+    }
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [is_leaf_buffer $inst]} {
+            dict set leaves [$inst getName] [clock_source $inst]
+        }
+    }
+    puts "[dict size $leaves] clock leaf buffers"
+    set moved 0
+    dict for {pin corners} $pins {
+        if {[get_property $pin slew_max] <= $clock_pin_slew_limit} {
+            continue
+        }
+        set register [sta::sta_to_db_inst [$pin instance]]
+        set clock_iterm [$register findITerm [lindex [split [get_full_name $pin] /] end]]
+        set driver [clock_driver $register [[$clock_iterm getMTerm] getName]]
+        if {$driver eq "" || [is_leaf_buffer $driver]} {
+            continue
+        }
+        set source [clock_source $driver]
+        lassign [$register getLocation] x y
+        set nearest ""
+        set nearest_distance 1e12
+        dict for {leaf leaf_source} $leaves {
+            if {$leaf_source ne $source} {
+                continue
+            }
+            lassign [[$block findInst $leaf] getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $nearest_distance} {
+                set nearest $leaf
+                set nearest_distance $distance
+            }
+        }
+        if {$nearest eq ""} {
+            continue
+        }
+        $clock_iterm disconnect
+        $clock_iterm connect [[[$block findInst $nearest] findITerm Y] getNet]
+        puts "clock pin [get_full_name $pin] moved from [$driver getName] to leaf $nearest\
+            [format %.1f [expr {$nearest_distance / 1000.0}]] um away"
+        incr moved
+    }
+    lassign [::clock_arrival::measure clk] name pins means
+    for {set round 1} {$round <= 6} {incr round} {
+        set slow_drivers {}
+        dict for {pin corners} $pins {
+            if {[get_property $pin slew_max] > $clock_pin_slew_limit} {
+                set driver [driver_instance $pin]
+                if {$driver ne ""} {
+                    dict set slow_drivers [get_full_name $driver] [get_property $driver ref_name]
+                }
+            }
+        }
+        set changed 0
+        dict for {name master} $slow_drivers {
+            set larger [larger_clock_buffer $master $clock_buffer_steps]
+            if {$larger ne ""} {
+                replace_cell $name $larger
+                puts "clock slew round $round: $name $master > $larger"
+                incr changed
+            }
+        }
+        if {$changed == 0} {
+            break
+        }
+    }
+    set worst_clock_slew 0.0
+    dict for {pin corners} $pins {
+        set worst_clock_slew [expr {max($worst_clock_slew, [get_property $pin slew_max])}]
+    }
+    puts "clock slew step: worst clock pin slew [format %.1f $worst_clock_slew] ps at SS"
+}
+
 # DATA SLEW, CAPACITANCE, SETUP AND HOLD
 # Slew and capacitance first, on the extracted wires. Setup repair then swaps
 # thresholds and sizes cells, and adds no net: in run 011, repair moves that
@@ -231,7 +439,7 @@ puts "clock: the state measured in round $best_round is kept (latest port regist
 # design step on the threshold-only repair's database.
 set steps [expr {[info exists ::env(REPAIR_STEPS)] ? $::env(REPAIR_STEPS) : {design setup hold violations}}]
 foreach step $steps {
-    if {$step ni {design slew setup hold violations}} {
+    if {$step ni {design slew size setup hold violations}} {
         error "unknown repair step $step in REPAIR_STEPS"
     }
 }
@@ -263,8 +471,101 @@ if {"slew" in $steps} {
     repair_design -slew_margin 10 -cap_margin 5 -max_utilization 70
     set_wire_rc -signal -resistance $wire_r -capacitance $wire_c
 }
+# DRIVERS OF SLOW NETS ON THE EXTRACTED WIRES
+# The size step gives the driver of every net over the slew limit the next
+# larger cell of its function and flavour until its pins are within 90% of
+# the limit, and adds no net, so the extracted wires stay valid for the
+# steps that follow. In run 016 most of the 57 pins left over the limit were
+# BUFx2 long-wire buffers that the slew step had sized with no wire on their
+# nets. Clock nets are left to the clock step.
+proc larger_drives {master} {
+    if {![regexp {^(.*?)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> base drive fast vt]} {
+        return {}
+    }
+    set own [expr {$drive + ($fast eq "f" ? 0.5 : 0)}]
+    set sizes {}
+    foreach cell [get_lib_cells -quiet ${base}x*_ASAP7_75t_$vt] {
+        set name [get_name $cell]
+        if {[get_property $cell dont_use] || ![regexp "^[string map {. \\.} $base]x(\\d+)(f?)_ASAP7_75t_${vt}\$" $name -> other other_fast]} {
+            continue
+        }
+        set strength [expr {$other + ($other_fast eq "f" ? 0.5 : 0)}]
+        if {$strength > $own} {
+            dict set sizes $name $strength
+        }
+    }
+    return [lmap {name strength} [lsort -stride 2 -index 1 -real $sizes] {set name}]
+}
+
+proc net_worst_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+if {"size" in $steps} {
+    report_check_types -max_slew -violators > $out_dir/slew_before_size.rpt
+    set slow_nets {}
+    set channel [open $out_dir/slew_before_size.rpt]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^\s*(\S+)\s+([\d.]+)\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> name limit slew]} {
+            continue
+        }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {$pin eq ""} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+            continue
+        }
+        dict set slow_nets [get_full_name $net] [list $net $limit]
+    }
+    close $channel
+    set resized 0
+    dict for {name net_limit} $slow_nets {
+        lassign $net_limit net limit
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        set inputs [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+        set best $master
+        set best_slew [net_worst_slew $net]
+        foreach size [larger_drives $master] {
+            replace_cell [get_full_name $cell] $size
+            set slew [net_worst_slew $net]
+            set input_slew 0.0
+            foreach input $inputs {
+                set input_slew [expr {max($input_slew, [net_worst_slew $input])}]
+            }
+            if {$input_slew > $limit} {
+                break
+            }
+            if {$slew < $best_slew} {
+                set best $size
+                set best_slew $slew
+            }
+            if {$slew <= 0.9 * $limit} {
+                break
+            }
+        }
+        replace_cell [get_full_name $cell] $best
+        if {$best ne $master} {
+            incr resized
+            puts "size: [get_full_name $cell] $master > $best, worst slew on $name [format %.1f $best_slew] (limit $limit)"
+        }
+    }
+    report_check_types -max_slew -violators > $out_dir/slew_after_size.rpt
+    puts "size step: [dict size $slow_nets] nets over the slew limit, $resized drivers resized"
+}
 if {"setup" in $steps} {
-    repair_timing -setup -sequence "vt_swap,sizeup,swap" -setup_margin 5 -repair_tns 100 -max_utilization 70
+    set sequence [expr {[info exists ::env(REPAIR_SETUP_SEQUENCE)] ? $::env(REPAIR_SETUP_SEQUENCE) : "vt_swap,sizeup,swap"}]
+    repair_timing -setup -sequence $sequence -setup_margin 5 -repair_tns 100 -max_utilization 70
 }
 if {"hold" in $steps} {
     unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]

@@ -172,8 +172,9 @@ REPAIR_CLOCK ?= 0
 # takes only the nets without wires (REPAIR_GLOBAL_ROUTE=full). In run 016
 # this left 57 pins over the slew limit and no router violation, but its
 # BUFx2 long-wire buffers, sized with no wire on their nets, took setup at
-# SS to -164.0 ps, so it is not the default. The hold repair takes the
-# clearance obstruction with REPAIR_CLEARANCE=0.25 on make's command line.
+# SS to -164.0 ps; the setup round below sizes them on their routed wires.
+# The hold repair takes the clearance obstruction with
+# REPAIR_CLEARANCE=0.25 on make's command line.
 OBSTRUCTION_CLEARANCE ?= 0.25
 ifeq ($(POST_ROUTE_REPAIR),hold)
 REPAIR_INPUT := $(REPAIR_VT_DIR)/repair_vt.odb
@@ -294,9 +295,10 @@ $(REPAIR_VT_DIR)/repair_vt.odb: $(REPAIR_VT_DIR)/inputs.sha256 $(LIB_DIR)/unpack
 # The GDS takes each standard cell's layout from the kit. The SRAMs have no
 # layout and stay empty cells, which sign-off reads as black boxes. KLayout
 # finds the LEFs from the DEF's real folder, so both paths are resolved.
-# The final stage reads by default (POST_ROUTE_REPAIR=hold, set at the top)
+# The final stage reads by default (POST_ROUTE_REPAIR=slew, set at the top)
+# the setup round's database (run 017). With POST_ROUTE_REPAIR=hold it reads
 # the repair stage's database made by its hold step alone on the
-# threshold-only repair's database: in run 015 it added 63 hold buffers and
+# threshold-only repair's database: in run 015 that added 63 hold buffers and
 # routed their 126 nets again, with the 5 nets of the cell in
 # flow/repair_access_pins.txt, and moved no other cell.
 # POST_ROUTE_REPAIR=vt reads the threshold-only repair's database (run 013:

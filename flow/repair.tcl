@@ -220,11 +220,14 @@ puts "clock: the state measured in round $best_round is kept (latest port regist
 # THRESHOLD OF THE LATE PORT REGISTERS' CLOCK PATHS
 # With REPAIR_CLOCK=vt the buffers on the clock paths of the port registers
 # more than 45 ps from the mean at SS or FF go to SLVT at their own size,
-# which keeps every cell where it is and every wire as routed. Only buffers
-# that feed at most 300 registers are swapped: on run 015's database this
-# took the AXI writer's registers from 73.4 ps to 56.4 ps from the mean for
-# 3.6 ps of setup, where swapping the branches of up to 1,000 registers as
-# well moved so many capture clocks that setup lost 9.5 ps (runs/016).
+# which keeps every cell where it is and every wire as routed. Buffers that
+# feed at most 1,000 registers are swapped: on run 016's database a limit of
+# 300 left the AXI writer's registers 58.8 ps from the mean at SS, exactly
+# at the limit, and 1,000 took them to 49.2 ps for setup that the setup
+# step then repairs (runs/017). A larger buffer or a new leaf for a clock
+# pin changes the footprint, so its nets are routed again, and in run 017
+# that took the port registers to 89.2 ps from the mean and hold at FF to
+# -54.0 ps (as in run 012): the step therefore changes thresholds alone.
 proc clock_path_sinks {inst} {
     upvar #0 clock_path_sink_counts counts
     set name [$inst getName]
@@ -268,7 +271,7 @@ proc clock_driver {inst term} {
 
 if {[info exists ::env(REPAIR_CLOCK)] && $::env(REPAIR_CLOCK) eq "vt"} {
     set clock_vt_late 45.0
-    set clock_vt_sinks 300
+    set clock_vt_sinks 1000
     lassign [::clock_arrival::measure clk] name pins means
     set late_registers {}
     dict for {pin corners} $pins {
@@ -312,117 +315,6 @@ if {[info exists ::env(REPAIR_CLOCK)] && $::env(REPAIR_CLOCK) eq "vt"} {
     }
     puts "clock threshold step: [dict size $late_registers] port registers over $clock_vt_late ps, [dict size $swapped] buffers to SLVT,\
         port registers now within [format %.1f [sta::time_sta_ui $latest]] ps of the mean at SS and FF"
-
-    # Clock pins are held to 60 ps of slew at TT, which this session does
-    # not load. On run 016's tree a clock pin's slew at SS was 1.23 to 1.41
-    # times that at TT, so 80 ps at SS is taken as the limit here. Two nets
-    # were over it in run 016. A branch buffer drove one register 91 um
-    # away, which no buffer size brings within the limit (77.9 ps at TT with
-    # BUFx24), so such a register moves to the nearest leaf buffer below the
-    # same clock gate or root. A leaf with two FIFO macros' clock pins
-    # (50 fF) needed BUFx16f in SLVT, so the drivers of the pins still over
-    # the limit get the next larger clock buffer in SLVT, one size a round.
-    set clock_pin_slew_limit 80.0
-    proc clock_source {inst} {
-        while {[regexp {^BUF} [[$inst getMaster] getName]]} {
-            set above [clock_driver $inst A]
-            if {$above eq ""} {
-                return [[[$inst findITerm A] getNet] getName]
-            }
-            set inst $above
-        }
-        return [$inst getName]
-    }
-    proc is_leaf_buffer {inst} {
-        if {![regexp {^BUF} [[$inst getMaster] getName]]} {
-            return 0
-        }
-        set net [[$inst findITerm Y] getNet]
-        if {$net eq "NULL"} {
-            return 0
-        }
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
-                return 0
-            }
-        }
-        return 1
-    }
-    set leaves {}
-    foreach inst [$block getInsts] {
-        if {![regexp {^BUF} [[$inst getMaster] getName]]} {
-            continue
-        }
-        set net [[$inst findITerm Y] getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [is_leaf_buffer $inst]} {
-            dict set leaves [$inst getName] [clock_source $inst]
-        }
-    }
-    puts "[dict size $leaves] clock leaf buffers"
-    set moved 0
-    dict for {pin corners} $pins {
-        if {[get_property $pin slew_max] <= $clock_pin_slew_limit} {
-            continue
-        }
-        set register [sta::sta_to_db_inst [$pin instance]]
-        set clock_iterm [$register findITerm [lindex [split [get_full_name $pin] /] end]]
-        set driver [clock_driver $register [[$clock_iterm getMTerm] getName]]
-        if {$driver eq "" || [is_leaf_buffer $driver]} {
-            continue
-        }
-        set source [clock_source $driver]
-        lassign [$register getLocation] x y
-        set nearest ""
-        set nearest_distance 1e12
-        dict for {leaf leaf_source} $leaves {
-            if {$leaf_source ne $source} {
-                continue
-            }
-            lassign [[$block findInst $leaf] getLocation] leaf_x leaf_y
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$distance < $nearest_distance} {
-                set nearest $leaf
-                set nearest_distance $distance
-            }
-        }
-        if {$nearest eq ""} {
-            continue
-        }
-        $clock_iterm disconnect
-        $clock_iterm connect [[[$block findInst $nearest] findITerm Y] getNet]
-        puts "clock pin [get_full_name $pin] moved from [$driver getName] to leaf $nearest\
-            [format %.1f [expr {$nearest_distance / 1000.0}]] um away"
-        incr moved
-    }
-    lassign [::clock_arrival::measure clk] name pins means
-    for {set round 1} {$round <= 6} {incr round} {
-        set slow_drivers {}
-        dict for {pin corners} $pins {
-            if {[get_property $pin slew_max] > $clock_pin_slew_limit} {
-                set driver [driver_instance $pin]
-                if {$driver ne ""} {
-                    dict set slow_drivers [get_full_name $driver] [get_property $driver ref_name]
-                }
-            }
-        }
-        set changed 0
-        dict for {name master} $slow_drivers {
-            set larger [larger_clock_buffer $master $clock_buffer_steps]
-            if {$larger ne ""} {
-                replace_cell $name $larger
-                puts "clock slew round $round: $name $master > $larger"
-                incr changed
-            }
-        }
-        if {$changed == 0} {
-            break
-        }
-    }
-    set worst_clock_slew 0.0
-    dict for {pin corners} $pins {
-        set worst_clock_slew [expr {max($worst_clock_slew, [get_property $pin slew_max])}]
-    }
-    puts "clock slew step: worst clock pin slew [format %.1f $worst_clock_slew] ps at SS"
 }
 
 # DATA SLEW, CAPACITANCE, SETUP AND HOLD

@@ -358,11 +358,24 @@ the mean at SS and 60.9 ps at TT in sign-off (69 and 4 of 904 over
 58.8 ps), and the clock slew at TT 91.7 ps on the same 11 pins.
 
 A threshold swap of the tree's buffers changes no wire, since the three
-flavours of a cell share one layout. Measured outside the flow on run
-015's final database and extraction (runs/016), SLVT at their size on the
-14 buffers of the late port registers' paths whose subtrees hold at most
-300 sinks (11 leaf buffers, ``clkbuf_5_19_0_clk_regs``,
-``clkbuf_5_7_0_clk_regs`` and ``clkbuf_5_17_0_clk_regs``; the wire buffers
-on those paths were SLVT already) brought the latest port register from 73.4 ps to 56.4 ps from
-the mean at SS and FF, for 3.6 ps of setup at SS and no change of hold at
-FF. It is not yet a step of the flow, and TT was not measured.
+flavours of a cell share one layout. The setup round on the repaired routes
+(``make repair-setup``, ``REPAIR_CLOCK=vt``) therefore traces the port
+registers more than 45 ps from the mean at SS or FF up the register tree and
+makes every buffer on their paths SLVT at its size, when it feeds at most
+1,000 registers. In run 017 that was 17 buffers (11 leaves of the AXI
+writer's corner and six branch buffers above them), and the port registers
+came within 49.2 ps of the mean at SS and FF in the session's view and
+within 50.0 ps (SS) and 48.1 ps (FF) in the final stage's reports; a limit
+of 300 registers (14 buffers) left them at 58.8 ps on run 016's routes.
+The setup step that follows repairs the setup that the earlier capture
+clocks cost.
+
+The clock-pin slew at TT was tried in the same round and taken out again
+(runs/017). Its 11 pins sit behind two nets: ``clkbuf_leaf_424_clk_regs``
+drives nine registers and the clock pins of two output FIFO macros (50 fF),
+and ``clkbuf_5_23_0_clk_regs`` drives one register 91 um away besides its
+leaves, which no buffer size brings under 60 ps. A larger leaf buffer and a
+move of that register to the nearest leaf changed footprints and pins, so
+their nets were routed again, and the final layout read the FIFO macro's
+clock 150 ps after the mean at FF (hold -54.0 ps) and the port registers
+89.2 ps from the mean, as in run 012.

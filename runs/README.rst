@@ -176,3 +176,16 @@ the stage says otherwise.
      - 0
      - 0 router violations
      - 17,328 cells, 15,840 macros
+   * - 017-setup-round
+     - f0cd53a, 2711160
+     - setup round on run 016's routed repair database (17 clock buffers
+       to SLVT, 50 slow nets' drivers larger, 46 cells resized for setup,
+       5 hold buffers), route of its 140 nets; final database; sign-off
+       of slack, clocks and electrical only (first try, f0cd53a: larger
+       clock buffers, hold -0.054 at FF, taken out)
+     - +0.0019 (final stage)
+     - 0
+     - +0.0039 at FF (final stage)
+     - 0
+     - 0 router violations
+     - 17,337 cells, 15,840 macros

@@ -9,47 +9,48 @@ port.
 The block is one flat hard macro in ASAP7 with seven SRAM macros, built for
 850 MHz (1.176 ns) at SS (0.63 V, 100 C) with hold at FF.
 
-![Routed design, run 015](doc/images/bvh_layout.png)
+![Routed design, run 017](doc/images/bvh_layout.png)
 
-The picture is drawn by `flow/layout_image.py` from the final DEF of run 015
+The picture is drawn by `flow/layout_image.py` from the final DEF of run 017
 without fill, cells coloured by unit (wires are not drawn): the node-buffer
 macros along the north edge with the monitor keep-out (red) between the
 pairs, the FIFO macros on the south edge, the ingest in the west, the
 contexts and the collapse unit in the middle band, the quantizer and
 assembler east of it and the AXI writer in the east.
-The hold repair adds 63 hold buffers and moves no other cell, and the
-leakage ECO, whose database is the one delivered, changes no placement, so
-the picture differs from run 011's and run 014's only by those buffers.
+The post-route repairs of runs 015 to 017 add buffers and resize cells
+but move no unit, so it differs from run 015's picture only in those cells.
 
 ## Targets and results
 
-The delivered database is run 015's: commit a8e86e0 added the repair
-stage's hold step on the threshold-only repair's database, and `make
-signoff` built it on the build folder of run 014, whose stages up to the
-threshold-only repair have the same inputs and were not run again (run 014
-built them from an empty build folder on commit 8efbb64).
-Release 1.0 is that run; later commits change documents, run records and
-`signoff/pending` only.
-Sign-off figures are from `signoff run signoff/bvh.toml` on the final
-database, which is the hold repair's, and from `signoff run
-signoff/bvh_eco.toml` on the leakage ECO's.
+`make` now builds run 017's final database: the slew repair of run 016
+on the threshold-only repair's database, then the setup round on its
+routes (`make repair-setup`, commit 2711160), built on run 016's build
+folder, whose stages up to the repair stage have the same inputs (runs
+014 to 016 built them; run 014 from an empty build folder on commit
+8efbb64). Its figures come from the final stage's reports and from
+`signoff run signoff/bvh.toml --only slack,clocks,electrical`; the full
+sign-off, the leakage ECO and the hand-off views have not been run on it.
+Release 1.0 is run 015 (commit a8e86e0), the last run with a full
+sign-off of the level, the leakage ECO on its database and its sign-off
+on `signoff/bvh_eco.toml`, and the views; the rows that name run 015 are
+from it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, setup | 1.176 ns, WNS >= 0 | +0.0007 ns, TNS 0, in both modes (sign-off); +0.0008 ns after the ECO (its sign-off); -0.046 ns on the route stage's database before the repairs | 015, a8e86e0 |
-| Hold at every corner | >= 0 | +0.0200 ns at SS, +0.0129 ns at TT and +0.0041 ns at FF, in both modes (sign-off); +0.0200, +0.0135 and +0.0041 ns after the ECO (its sign-off) | 015, a8e86e0 |
+| Core clock at SS, setup | 1.176 ns, WNS >= 0 | +0.0002 ns, TNS 0, in both modes (sign-off, slack class only); -0.046 ns on the route stage's database before the repairs | 017, 2711160 |
+| Hold at every corner | >= 0 | +0.0039 ns at FF, in both modes at SS, TT and FF (sign-off, slack class only); run 015 after its ECO: +0.0200, +0.0135 and +0.0041 ns at SS, TT and FF (its sign-off) | 017, 2711160 |
 | Node interval | max(8, 36 / CONTEXTS) = 12 cycles | 6.917 (workload), 10.452 (full nodes) | bench, b9e2776 |
 | Contexts | 3 to 5 | 3 | 001 |
-| Placed cells | about 50,000 (first estimate); planned size corrected to 94,007 synthesized cells at CONTEXTS = 3, by unit in doc/floorplan.rst | 102,128 after the clock tree, its hold repair and the post-route hold repair (taps, fill and macros aside), 15,761 of them buffers | 015, a8e86e0 |
+| Placed cells | about 50,000 (first estimate); planned size corrected to 94,007 synthesized cells at CONTEXTS = 3, by unit in doc/floorplan.rst | 102,907 after the clock tree, its hold repair and the post-route repairs (taps, fill and macros aside), 16,540 of them buffers | 017, 2711160 |
 | Utilization at the floorplan | 54% | 54.4% (floorplan check on the final DEF) | 015, a8e86e0 |
 | Die area | 58,600 to 59,750 um2, 2:1, long side east-west | 343.98 x 171.99 um = 59,161 um2 | 015, a8e86e0 |
 | Keep-out | 24 x 24 um at 40% / 60%, all layers | no shape of any layer inside (scripts/check_floorplan.py on the final DEF) | 015, a8e86e0 |
-| SLVT share | at most 25% of cells | 0.9% after the repairs, 0.7% after the ECO | 015, a8e86e0 |
+| SLVT share | at most 25% of cells | 0.9% after the repairs (run 017, scripts/check_vt.py); 0.7% after run 015's ECO | 017, 2711160 |
 | RVT share after recovery | at least 30% of cells | 83.9% after the ECO, 32.9% before | 015, a8e86e0 |
-| Clock arrival (own budget) | mean 400 ps at SS, port registers within 58.8 ps | 343.7 ps; 73.5 ps at SS, 60.9 ps at TT (sign-off) | 015, a8e86e0 |
-| Clock slew at TT | 60 ps | 91.7 ps on 11 clock pins in the AXI writer's corner (sign-off) | 015, a8e86e0 |
-| Slew at SS | 320 ps | 1,058 pins over, worst 859 ps (sign-off) | 015, a8e86e0 |
-| Routing and DRC | no violation | 1 router violation (M6 metal spacing between a clock net and the keep-out's obstructions); DRC and LVS pass (sign-off) | 015, a8e86e0 |
+| Clock arrival (own budget) | mean 400 ps at SS, port registers within 58.8 ps | 342.8 ps; 50.0 ps at SS and 48.1 ps at FF (scripts/check_clock_arrival.py); all port-register items pass at SS, TT and FF (sign-off) | 017, 2711160 |
+| Clock slew at TT | 60 ps | 90.2 ps on 10 clock pins, in both modes (sign-off) | 017, 2711160 |
+| Slew at SS | 320 ps | no pin over at SS, TT or FF in either mode (sign-off, electrical class) | 017, 2711160 |
+| Routing and DRC | no violation | no router violation in run 017 (the flow's own report; sign-off's routing, DRC and LVS checks not run on it); run 015: 1 router violation, DRC and LVS pass (sign-off) | 017, 2711160 |
 | Static IR drop | 3% per rail | VDD 6.07 mV (0.87%), VSS 6.08 mV (0.87%) at the workload's activity (sign-off) | 015, a8e86e0 |
 | Line and branch coverage | 90% | 99.8% of lines, 99.3% of branches (passes in run 015 and CI) | CI, f52fdc5 |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | mutants check, c40334b |
@@ -65,33 +66,33 @@ constraints and crossings. It ended SIGNOFF FAIL only because the pending
 row of the slack class was still in place (a row under which nothing
 fails must go); this run's commit removes it, and `signoff run signoff/bvh.toml --only slack`
 then passed the class, 36 of 36 items, on the same database.
-Three classes stay open in `signoff/pending`:
-
-- routing: one M6 spacing violation between a clock net near the tree's
-  root and the keep-out's obstructions at its east edge, which the router
-  keeps from round 21 to 30.
-- electrical: 1,058 pins over the 320 ps slew limit at SS, on 313 long
-  nets that the router made about twice as long as their half-perimeter
-  (runs/015).
-- clocks: the AXI writer's port registers up to 73.5 ps from the mean
-  arrival against 58.8 ps, and 91.7 ps of clock slew at TT on 11 pins.
+Three classes stayed open in `signoff/pending` after run 015: routing
+(one M6 spacing violation at the keep-out), electrical (1,058 pins over
+the slew limit at SS) and clocks (port registers up to 73.5 ps from the
+mean against 58.8 ps, and 91.7 ps of clock slew at TT on 11 pins).
 
 Run 016 (commits 7a85a2d and 0c835c8, `POST_ROUTE_REPAIR=slew`) tried the
 slew class and the routing class after routing, on the same threshold-only
 repair's database: slew repair on an estimate with twice the wire
 resistance and capacitance, to match the routed nets' detours, and the
 route stage's violation routed again beside a clearance obstruction. Its
-final stage read 57 pins over the slew limit (1,161 in run 015's) and no
-router violation, but setup at SS fell to -164.0 ps, because the repair
-made 688 of its 774 buffers BUFx2 long-wire buffers, sized with no wire on
-their nets; it was not signed off, and run 015's database stays the
-delivered one. In a session outside the flow, a threshold swap to SLVT of
-14 clock buffers on the late port registers' paths brought them within
-58.8 ps at SS and FF on run 015's database, with no wire changed
-(runs/016). Neither has been put into a signed-off run yet.
+final stage read 57 pins over the slew limit and no router violation, but
+setup at SS fell to -164.0 ps, because 688 of its 774 buffers were BUFx2
+long-wire buffers, sized with no wire on their nets.
+Run 017 added the setup round on those routes (`make repair-setup`): on
+the extraction of run 016's routed database, SLVT at their size for the
+17 clock buffers of the late port registers' paths (no wire changed),
+larger drivers for the 50 nets over the slew limit, setup by sizing and
+5 hold buffers, then a route of the 140 nets that changed. Its final stage
+reads setup +1.9 ps at SS, hold +3.9 ps at FF, no pin over the slew limit
+at SS or FF, no router violation and the port registers within 50.0 ps of
+the mean (runs/017). `signoff run signoff/bvh.toml --only slack,clocks,electrical` passed every setup and hold item in both modes at SS, TT and FF (setup +0.2 ps, hold +3.9 ps), every slew, capacitance and fanout item and the port registers at every corner; the clock-pin slew at TT still fails on 10 pins (90.2 ps against 60 ps).
+A first try that also made two clock buffers larger and moved one
+register's clock pin took hold at FF to -54.0 ps once those clock nets
+were routed again, so the step now changes thresholds alone.
 
-The final database is the repair stage's hold step (`make repair`,
-`POST_ROUTE_REPAIR ?= hold`) on the threshold-only repair's database
+Run 015's final database is the repair stage's hold step (`make repair
+POST_ROUTE_REPAIR=hold`) on the threshold-only repair's database
 (`make repair-vt`). The threshold-only repair swaps cells between threshold
 flavours only, so no cell moves and no wire is routed again, and took setup
 at SS from -46.2 ps to +1.1 ps (runs 013 and 014). The hold step then adds
@@ -111,7 +112,9 @@ routed layer unchanged), with the same three classes open.
 The views pass their check in a top of one instance at SS and FF.
 Of the project's own checks, scan shift through all 16 chains of the final
 netlist, the four-state reset simulation, the floorplan check and the Vt mix
-pass; the clock arrival fails at 73.4 ps.
+pass on run 015's layout, where the clock arrival failed at 73.4 ps; on run
+017's final layout the clock arrival (50.0 ps), floorplan and Vt checks
+pass, and scan shift and the reset simulation were not run.
 `signoff run --release` was not run, because it allows no open item.
 Figures that rest on the SRAMs' typical-only Liberty (every path through a
 macro) are estimates.
@@ -133,7 +136,8 @@ OpenROAD-flow-scripts' ASAP7 platform at `$FLOW_HOME/platforms/asap7`.
 | `make signoff` | the whole flow from synthesis through the threshold-only repair and the post-route repair to GDS, then `signoff run signoff/bvh.toml` in both modes (`func`, `shift`) at SS, TT and FF, beside it the project's own checks (scan shift through every chain, the four-state reset simulation, the floorplan check, the Vt mix and the clock arrival at the port registers on the final layout) and the leakage ECO, then `signoff run signoff/bvh_eco.toml` beside the hand-off views and their check |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `final` | the flow stage by stage, each with its database under `build/`; a stage reruns only when the content of one of its inputs changes |
 | `make repair-vt` | the threshold-only post-route repair: setup, slew and hold by threshold swaps on the routed database, no cell moved and no wire routed again (`POST_ROUTE_REPAIR=vt` has the final stage read its database, `POST_ROUTE_REPAIR=0` the route stage's) |
-| `make repair` | the post-route repair stage, whose database the final stage reads by default: with `POST_ROUTE_REPAIR=slew` (the default) slew repair on an estimate calibrated to the routed nets' detours, setup repair without new nets and hold buffers on the threshold-only repair's database, with a full global route that takes the changed nets only, and the route stage's violation at the keep-out routed again beside a clearance obstruction; with `POST_ROUTE_REPAIR=hold` hold buffers alone on that database (run 015); with `POST_ROUTE_REPAIR=1` slew, capacitance, setup and hold on the route stage's database; then a route of the nets that repair changed on the repair's guides (`REPAIR_REROUTE=all` routes every net again), a second route of the nets of any new violation, and fill |
+| `make repair` | the post-route repair stage: with `POST_ROUTE_REPAIR=slew` (the default) slew repair on an estimate calibrated to the routed nets' detours, setup repair without new nets and hold buffers on the threshold-only repair's database, with a full global route that takes the changed nets only, and the route stage's violation at the keep-out routed again beside a clearance obstruction; with `POST_ROUTE_REPAIR=hold` hold buffers alone on that database (run 015); with `POST_ROUTE_REPAIR=1` slew, capacitance, setup and hold on the route stage's database; then a route of the nets that repair changed on the repair's guides (`REPAIR_REROUTE=all` routes every net again), a second route of the nets of any new violation, and fill |
+| `make repair-setup` | the setup round on the repair stage's routed database, whose database the final stage reads by default (`POST_ROUTE_REPAIR=slew`): extraction in a session of its own, then SLVT at their size for the clock buffers of the late port registers, larger drivers for the nets over the slew limit, setup by sizing and hold buffers, and a route of the nets that changed (run 017) |
 | `make ir` | the flow's own static IR drop estimate on the final layout, at SS with default activity |
 | `make units` | a second synthesis that keeps the hierarchy, and the size of each unit |
 | `make buffer-report` | the buffers of the final layout by purpose (clock tree, scan enable, ports, slew and fanout, setup, hold) |
@@ -159,15 +163,22 @@ repair session with its full global route of the 1,673 changed nets, 54
 for their route, 45.6 GB at the router's peak) and the final stage 10 with
 its GDS and picture; the incremental global route of the same nets had
 taken about 85 minutes.
-From synthesis to the level's verdict these stage times add up to 6 hours
-38 minutes on this machine, over the five-hour aim: placement and the
-detailed router are the largest shares, and the hold repair's route adds
-an hour; on run 011's machine the stages to the level's verdict, without
+In run 017 the setup round took 3 hours 16 minutes: 10 minutes for its
+extraction and repair session, and four router sessions, two of which
+stopped after about 37 minutes on a pin without access (`DRT-1231`) and
+one of which routed two nets again with the whole design checked (47.4 GB
+at the largest process's peak). Without those stops it takes about an
+hour.
+From synthesis to the level's verdict the stage times of runs 014 and 015
+add up to 6 hours 38 minutes on this machine, over the five-hour aim, and
+the path of run 017 (slew repair and setup round) adds about an hour more:
+placement and the detailed router are the largest shares, and every
+post-route repair's route costs the router's whole-design setup again; on run 011's machine the stages to the level's verdict, without
 the hold repair, took 2 hours 24 minutes.
 CI took 15.4 minutes on commit ca83cf4 (a clean clone with an empty home, on
 an idle machine), 18.8 minutes on commit ceb9600 beside the ECO's
 sign-off with `SIGNOFF_JOBS=4`, and 29.2 minutes on commit 7adcdff on
-run 014's slower machine, beside the ECO's fault target. On commit e0f86c0 it took 26.9 minutes on a clean clone with an empty home, beside run 016's setup-round session.
+run 014's slower machine, beside the ECO's fault target. On commit e0f86c0 it took 26.9 minutes on a clean clone with an empty home, beside run 016's setup-round session, and 32.1 minutes on commit f0cd53a beside run 017's final stage and repair session (`SIGNOFF_JOBS=4`).
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Documents

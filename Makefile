@@ -239,7 +239,9 @@ $(REPAIR_DIR)/repair.odb: $(REPAIR_DIR)/inputs.sha256
 # limit, setup by sizing and hold buffers, which add no other net, on the
 # global router's incremental mode, which must be started before the first
 # resize. The nets that changed are routed as in the repair
-# stage. On run 016's final database and SPEF, sizing first reached +7.5 ps
+# stage; the pins in flow/repair_setup_access_pins.txt stopped run 017's
+# route of them with DRT-1231, so the first try starts with the wires of
+# their cells' nets removed. On run 016's final database and SPEF, sizing first reached +7.5 ps
 # at SS with 41 cells resized (runs/016).
 REPAIR_SETUP_DIR := $(BUILD)/repair_setup
 SETUP_ROUTE_RUN = STAGE_DIR=$(REPAIR_SETUP_DIR) NUM_THREADS=$(ROUTE_THREADS) GUIDES=$(REPAIR_SETUP_DIR)/repair.guide \
@@ -251,7 +253,7 @@ SETUP_ROUTE_RUN = STAGE_DIR=$(REPAIR_SETUP_DIR) NUM_THREADS=$(ROUTE_THREADS) GUI
 repair-setup: $(REPAIR_SETUP_DIR)/repair.odb
 
 $(REPAIR_SETUP_DIR)/inputs.sha256: $(REPAIR_DIR)/repair.odb FORCE
-	$(call stamp,flow/extract.tcl flow/repair.tcl flow/repair_route.tcl flow/corners.tcl flow/reports.tcl $(SDC) $<)
+	$(call stamp,flow/extract.tcl flow/repair.tcl flow/repair_route.tcl flow/repair_setup_access_pins.txt flow/corners.tcl flow/reports.tcl $(SDC) $<)
 
 $(REPAIR_SETUP_DIR)/repair.odb: $(REPAIR_SETUP_DIR)/inputs.sha256
 	STAGE_DIR=$(REPAIR_SETUP_DIR) DATABASE=$(REPAIR_DIR)/repair.odb EXTRACT_SESSION=1 \
@@ -263,7 +265,7 @@ $(REPAIR_SETUP_DIR)/repair.odb: $(REPAIR_SETUP_DIR)/inputs.sha256
 	    $(OPENROAD) flow/repair.tcl > $(REPAIR_SETUP_DIR)/repair.log 2>&1 \
 	    || { tail -20 $(REPAIR_SETUP_DIR)/repair.log; exit 1; }
 	@cat $(REPAIR_SETUP_DIR)/timing_summary_before.txt
-	: > $(REPAIR_SETUP_DIR)/access_pins.txt
+	grep -v '^#' flow/repair_setup_access_pins.txt > $(REPAIR_SETUP_DIR)/access_pins.txt
 	for try in 1 2 3 4; do \
 	    if $(call SETUP_ROUTE_RUN,repair_placed.odb,changed,repair_routed.odb,route_drc_first.rpt,0,repair_route_$$try); then \
 	        break; \

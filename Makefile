@@ -120,13 +120,19 @@ $(PLACE_DIR)/place.odb: $(PLACE_DIR)/inputs.sha256
 	@cat $(PLACE_DIR)/place_summary.txt
 
 # CLOCK TREE, WITH REPAIR AT SS AND FF
+# Two sessions: the tree with the SRAM clock pins on its leaves
+# (flow/cts.tcl), then the clock-pin slew and the timing repair on a fresh
+# estimate of every net (flow/cts_repair.tcl).
 $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/place.odb FORCE
-	$(call stamp,flow/cts.tcl flow/groups.tcl flow/corners.tcl flow/reports.tcl $(SDC) $<)
+	$(call stamp,flow/cts.tcl flow/cts_repair.tcl flow/clock_slew.tcl flow/groups.tcl flow/corners.tcl flow/reports.tcl $(SDC) $<)
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
 	STAGE_DIR=$(CTS_DIR) DATABASE=$(PLACE_DIR)/place.odb SDC=$(SDC) \
 	    $(OPENROAD) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 \
 	    || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
+	STAGE_DIR=$(CTS_DIR) DATABASE=$(CTS_DIR)/leaves.odb SDC=$(SDC) \
+	    $(OPENROAD) flow/cts_repair.tcl > $(CTS_DIR)/cts_repair.log 2>&1 \
+	    || { tail -20 $(CTS_DIR)/cts_repair.log; exit 1; }
 	@cat $(CTS_DIR)/timing_summary.txt
 
 # GLOBAL ROUTE, WITH REPAIR ON ITS PARASITICS

@@ -224,19 +224,4 @@ foreach {pin root} $sram_clocks {
         [sta::time_sta_ui $best_gap]]
 }
 
-# TIMING REPAIR AFTER THE TREE
-# The SDC was read again with the tree built, so the port budgets count from
-# the mean arrival at the registers. Hold is repaired at both corners.
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 10 -max_buffer_percent 15 -max_utilization 70
-detailed_placement
-optimize_mirroring
-check_placement -verbose -report_file_name $out_dir/check_placement.rpt
-global_connect
-write_db $out_dir/cts.odb
-
-# REPORTS
-estimate_parasitics -placement
-write_timing_reports $out_dir
-write_cell_summary $out_dir
+write_db $out_dir/leaves.odb

@@ -213,7 +213,7 @@ $(REPAIR_DIR)/inputs.sha256: $(REPAIR_INPUT) FORCE
 	    $(SDC) $< $(ROUTE_DIR)/route.spef $(ROUTE_DIR)/route_drc.rpt)
 
 # The pins named in flow/repair_access_pins.txt stopped the incremental
-# route with DRT-1231 in runs 010 and 012, so the first try starts with the
+# route with DRT-1231 in runs 010, 012 and 018, so the first try starts with the
 # wires of their cells' nets removed.
 $(REPAIR_DIR)/repair.odb: $(REPAIR_DIR)/inputs.sha256
 	STAGE_DIR=$(REPAIR_DIR) DATABASE=$(REPAIR_INPUT) SPEF=$(ROUTE_DIR)/route.spef SDC=$(SDC) NUM_THREADS=$(ROUTE_THREADS) REPAIR_CLOCK=$(REPAIR_CLOCK) \
@@ -247,19 +247,24 @@ $(REPAIR_DIR)/repair.odb: $(REPAIR_DIR)/inputs.sha256
 # resize. The nets that changed are routed as in the repair
 # stage; the pins in flow/repair_setup_access_pins.txt stopped run 017's
 # route of them with DRT-1231, so the first try starts with the wires of
-# their cells' nets removed. On run 016's final database and SPEF, sizing first reached +7.5 ps
+# their cells' nets removed. A violation that the repair stage left against
+# an obstruction (run 018: two M4 nets at the keep-out's west edge) is
+# routed again beside a clearance obstruction, as in the repair stage, and
+# its nets keep their wires in the second session. On run 016's final database and SPEF, sizing first reached +7.5 ps
 # at SS with 41 cells resized (runs/016).
 REPAIR_SETUP_DIR := $(BUILD)/repair_setup
 SETUP_ROUTE_RUN = STAGE_DIR=$(REPAIR_SETUP_DIR) NUM_THREADS=$(ROUTE_THREADS) GUIDES=$(REPAIR_SETUP_DIR)/repair.guide \
     DATABASE=$(REPAIR_SETUP_DIR)/$(1) REROUTE=$(2) OUTPUT=$(3) DRC_REPORT=$(4) FILL=$(5) \
-    ACCESS_PINS=$(REPAIR_SETUP_DIR)/access_pins.txt KEEP_NETS= OBSTRUCTION_CLEARANCE= \
+    ACCESS_PINS=$(REPAIR_SETUP_DIR)/access_pins.txt KEEP_NETS=$(REPAIR_DIR)/route_drc.rpt \
+    OBSTRUCTION_CLEARANCE=$(OBSTRUCTION_CLEARANCE) \
     $(OPENROAD) flow/repair_route.tcl > $(REPAIR_SETUP_DIR)/$(6).log 2>&1
 
 .PHONY: repair-setup
 repair-setup: $(REPAIR_SETUP_DIR)/repair.odb
 
 $(REPAIR_SETUP_DIR)/inputs.sha256: $(REPAIR_DIR)/repair.odb FORCE
-	$(call stamp,flow/extract.tcl flow/repair.tcl flow/repair_route.tcl flow/repair_setup_access_pins.txt flow/corners.tcl flow/reports.tcl $(SDC) $<)
+	$(call stamp,flow/extract.tcl flow/repair.tcl flow/repair_route.tcl flow/repair_setup_access_pins.txt flow/corners.tcl flow/reports.tcl \
+	    $(SDC) $< $(REPAIR_DIR)/route_drc.rpt)
 
 $(REPAIR_SETUP_DIR)/repair.odb: $(REPAIR_SETUP_DIR)/inputs.sha256
 	STAGE_DIR=$(REPAIR_SETUP_DIR) DATABASE=$(REPAIR_DIR)/repair.odb EXTRACT_SESSION=1 \

@@ -379,3 +379,63 @@ move of that register to the nearest leaf changed footprints and pins, so
 their nets were routed again, and the final layout read the FIFO macro's
 clock 150 ps after the mean at FF (hold -54.0 ps) and the port registers
 89.2 ps from the mean, as in run 012.
+
+Clock-pin slew at the tree stage
+--------------------------------
+
+Since run 018 the tree stage mends the clock-pin slew itself, before the
+timing repair and the route, where a larger buffer or a moved pin costs
+no routed balance (``flow/clock_slew.tcl``, called from
+``flow/cts_repair.tcl``).
+The stage runs in two sessions: ``flow/cts.tcl`` builds the tree and puts
+the SRAM clock pins on their leaves, and ``flow/cts_repair.tcl`` reads
+that database afresh. In the single session of runs 009 to 017 the wires
+of the leaves that the SRAM pins had joined were left out of the estimate
+made right after the joins (the output FIFO macros' leaf read under 56 ps
+at SS there and 122.7 ps in a session of its own), so the timing repair
+after the tree saw those leaves without their wires.
+
+The step reads the slew of every register and clock-gate clock pin at SS
+on the placement estimate; the SRAMs' own clock pins load the nets but are
+not held to this limit. The flow loads SS and FF only: at SS a BUFx8's
+output slew is about 1.5 times that at TT, and the wire's share is the
+same at every corner. On run 017's tree the registers that failed at TT
+once routed read 122.7 ps (``clkbuf_leaf_424_clk_regs``) and 172.9 ps
+(``axi_bready``) on this estimate, and the slowest that passed 76.8 ps, so
+the step holds every pin to 70 ps at SS. It grows the net's driving
+buffer in its own threshold flavour until the net is within the limit,
+and a pin still over it further than 20 um from a branch buffer moves to
+the nearest leaf of the same tree.
+In run 018 it grew 9 buffers (the FIFO macros' leaf from BUFx8 to
+BUFx16f, four other leaves with SRAM clock pins to BUFx10, and
+``clkbuf_5_23_0_clk_regs`` to BUFx24) and moved ``axi_bready`` to
+``clkbuf_leaf_388_clk_regs``, 47.5 um away; the worst such pin then read
+62.1 ps at SS. In a session with the TT libraries on the placement
+estimate, the worst register clock pin went from 75.2 ps to 54.7 ps.
+The tree stage's figures moved as follows (its own reports):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 017's tree (CTS / GRT)
+     - Run 018 (CTS / GRT)
+   * - Port registers of ``clk`` at SS, furthest from the mean
+     - 86.4 / 76.1 ps
+     - 79.4 / 70.0 ps
+   * - Hold at FF, WNS
+     - -11.4 / -5.1 ps
+     - -6.3 / -4.2 ps
+   * - Setup at SS, WNS
+     - +1.4 / -41.8 ps
+     - +1.4 / -51.1 ps
+
+On run 018's routed layout sign-off read the clock-pin slew at TT at
+60.554 ps on one pin of 24,965 (``axi_awaddr_reg[33]``, behind
+``clkbuf_leaf_429_clk_regs``, which also drives the clock pin of the
+output FIFO macro ``u_fifo_2`` and which the step grew to BUFx10 at
+62.1 ps at SS on the estimate), against 90.2 ps on 10 pins in run 017.
+The limit of 70 ps at SS leaves too little margin for that leaf's routed
+wire to the macro; the setup round later made it SLVT at its size for the
+port registers. The port registers read 48.5 ps from the mean at SS and
+47.5 ps at FF in the final stage's reports.

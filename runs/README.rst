@@ -189,3 +189,16 @@ the stage says otherwise.
      - 0
      - 0 router violations
      - 17,337 cells, 15,840 macros
+   * - 018-tree-clock-slew
+     - 22164e8, e302c31
+     - rebuilt from an empty build folder; clock-pin slew mended at the
+       tree stage (9 clock buffers larger, one register to a leaf); route
+       stage with no violation; threshold-only repair, repair stage and
+       setup round; final database; sign-off of slack, clocks, electrical
+       and routing only
+     - +0.0076 (final stage)
+     - 0
+     - +0.0040 at FF (final stage)
+     - 0
+     - 2 router violations at the keep-out
+     - 17,321 cells, 15,840 macros

@@ -9,27 +9,26 @@ port.
 The block is one flat hard macro in ASAP7 with seven SRAM macros, built for
 850 MHz (1.176 ns) at SS (0.63 V, 100 C) with hold at FF.
 
-![Routed design, run 017](doc/images/bvh_layout.png)
+![Routed design, run 018](doc/images/bvh_layout.png)
 
-The picture is drawn by `flow/layout_image.py` from the final DEF of run 017
+The picture is drawn by `flow/layout_image.py` from the final DEF of run 018
 without fill, cells coloured by unit (wires are not drawn): the node-buffer
 macros along the north edge with the monitor keep-out (red) between the
 pairs, the FIFO macros on the south edge, the ingest in the west, the
 contexts and the collapse unit in the middle band, the quantizer and
 assembler east of it and the AXI writer in the east.
-The post-route repairs of runs 015 to 017 add buffers and resize cells
-but move no unit, so it differs from run 015's picture only in those cells.
 
 ## Targets and results
 
-`make` now builds run 017's final database: the slew repair of run 016
-on the threshold-only repair's database, then the setup round on its
-routes (`make repair-setup`, commit 2711160), built on run 016's build
-folder, whose stages up to the repair stage have the same inputs (runs
-014 to 016 built them; run 014 from an empty build folder on commit
-8efbb64). Its figures come from the final stage's reports and from
-`signoff run signoff/bvh.toml --only slack,clocks,electrical`; the full
-sign-off, the leakage ECO and the hand-off views have not been run on it.
+`make` now builds run 018's final database (commit e302c31), rebuilt
+from an empty build folder on this machine: since run 018 the tree stage
+mends the clock-pin slew before routing (larger leaf buffers where SRAM
+clock pins load a leaf, a register far from its branch buffer moved to a
+leaf), then the route, the threshold-only repair, the slew repair and the
+setup round on its routes. Its figures come from the final stage's
+reports and from `signoff run signoff/bvh.toml --only
+slack,clocks,electrical,routing`; the full sign-off, the leakage ECO and
+the hand-off views have not been run on it.
 Release 1.0 is run 015 (commit a8e86e0), the last run with a full
 sign-off of the level, the leakage ECO on its database and its sign-off
 on `signoff/bvh_eco.toml`, and the views; the rows that name run 015 are
@@ -37,20 +36,20 @@ from it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, setup | 1.176 ns, WNS >= 0 | +0.0002 ns, TNS 0, in both modes (sign-off, slack class only); -0.046 ns on the route stage's database before the repairs | 017, 2711160 |
-| Hold at every corner | >= 0 | +0.0039 ns at FF, in both modes at SS, TT and FF (sign-off, slack class only); run 015 after its ECO: +0.0200, +0.0135 and +0.0041 ns at SS, TT and FF (its sign-off) | 017, 2711160 |
+| Core clock at SS, setup | 1.176 ns, WNS >= 0 | +0.0076 ns, TNS 0, in both modes (sign-off, slack class only); -0.079 ns on the route stage's database before the repairs | 018, e302c31 |
+| Hold at every corner | >= 0 | +0.0040 ns at FF, in both modes at SS, TT and FF (sign-off, slack class only); run 015 after its ECO: +0.0200, +0.0135 and +0.0041 ns at SS, TT and FF (its sign-off) | 018, e302c31 |
 | Node interval | max(8, 36 / CONTEXTS) = 12 cycles | 6.917 (workload), 10.452 (full nodes) | bench, b9e2776 |
 | Contexts | 3 to 5 | 3 | 001 |
-| Placed cells | about 50,000 (first estimate); planned size corrected to 94,007 synthesized cells at CONTEXTS = 3, by unit in doc/floorplan.rst | 102,907 after the clock tree, its hold repair and the post-route repairs (taps, fill and macros aside), 16,540 of them buffers | 017, 2711160 |
+| Placed cells | about 50,000 (first estimate); planned size corrected to 94,007 synthesized cells at CONTEXTS = 3, by unit in doc/floorplan.rst | 102,740 after the clock tree, its hold repair and the post-route repairs (taps, fill and macros aside), 16,373 of them buffers | 018, e302c31 |
 | Utilization at the floorplan | 54% | 54.4% (floorplan check on the final DEF) | 015, a8e86e0 |
 | Die area | 58,600 to 59,750 um2, 2:1, long side east-west | 343.98 x 171.99 um = 59,161 um2 | 015, a8e86e0 |
 | Keep-out | 24 x 24 um at 40% / 60%, all layers | no shape of any layer inside (scripts/check_floorplan.py on the final DEF) | 015, a8e86e0 |
-| SLVT share | at most 25% of cells | 0.9% after the repairs (run 017, scripts/check_vt.py); 0.7% after run 015's ECO | 017, 2711160 |
+| SLVT share | at most 25% of cells | 0.8% after the repairs (run 018, scripts/check_vt.py); 0.7% after run 015's ECO | 018, e302c31 |
 | RVT share after recovery | at least 30% of cells | 83.9% after the ECO, 32.9% before | 015, a8e86e0 |
-| Clock arrival (own budget) | mean 400 ps at SS, port registers within 58.8 ps | 342.8 ps; 50.0 ps at SS and 48.1 ps at FF (scripts/check_clock_arrival.py); all port-register items pass at SS, TT and FF (sign-off) | 017, 2711160 |
-| Clock slew at TT | 60 ps | 90.2 ps on 10 clock pins, in both modes (sign-off) | 017, 2711160 |
-| Slew at SS | 320 ps | no pin over at SS, TT or FF in either mode (sign-off, electrical class) | 017, 2711160 |
-| Routing and DRC | no violation | no router violation in run 017 (the flow's own report; sign-off's routing, DRC and LVS checks not run on it); run 015: 1 router violation, DRC and LVS pass (sign-off) | 017, 2711160 |
+| Clock arrival (own budget) | mean 400 ps at SS, port registers within 58.8 ps | 341.1 ps; 48.5 ps at SS and 47.5 ps at FF (scripts/check_clock_arrival.py); all port-register items pass at SS, TT and FF (sign-off) | 018, e302c31 |
+| Clock slew at TT | 60 ps | 60.554 ps on 1 of 24,965 clock pins (`axi_awaddr_reg[33]`), in both modes (sign-off); run 017: 90.2 ps on 10 pins | 018, e302c31 |
+| Slew at SS | 320 ps | 2 pins over at SS, TT and FF in both modes, worst 0.401 ns at `wire18632/A` (sign-off, electrical class); run 017: none | 018, e302c31 |
+| Routing and DRC | no violation | 2 router violations, M4 spacing to the keep-out's obstruction at its west edge (the flow's own report; the route stage itself ended with none); sign-off's DRC and LVS not run on it; run 015: 1 router violation, DRC and LVS pass (sign-off) | 018, e302c31 |
 | Static IR drop | 3% per rail | VDD 6.07 mV (0.87%), VSS 6.08 mV (0.87%) at the workload's activity (sign-off) | 015, a8e86e0 |
 | Line and branch coverage | 90% | 99.8% of lines, 99.3% of branches (passes in run 015 and CI) | CI, f52fdc5 |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | mutants check, c40334b |
@@ -90,6 +89,26 @@ the mean (runs/017). `signoff run signoff/bvh.toml --only slack,clocks,electrica
 A first try that also made two clock buffers larger and moved one
 register's clock pin took hold at FF to -54.0 ps once those clock nets
 were routed again, so the step now changes thresholds alone.
+
+Run 018 (commits 22164e8 and e302c31) rebuilt the level from an empty
+build folder with the clock-pin slew mended at the tree stage, before
+routing (`flow/clock_slew.tcl`): the leaves that carry SRAM clock pins
+got larger buffers, and `axi_bready`, left 91 um from a branch buffer,
+moved to a leaf. The tree stage now runs in two sessions, since in one
+session the leaves that the SRAM pins joined were estimated without their
+wires. The route stage ended with no violation, the M6 violation of runs
+010 to 015 gone with the new tree. After the repairs and the setup round
+the final stage reads setup +7.6 ps at SS, hold +4.0 ps at FF and the port
+registers within 48.5 ps of the mean (runs/018).
+`signoff run signoff/bvh.toml --only slack,clocks,electrical,routing`
+passed every setup and hold item in both modes at SS, TT and FF and every
+port-register item; the clock-pin slew at TT fails on one pin at
+60.554 ps against 60 ps (run 017: 90.2 ps on 10 pins), behind a leaf that
+the step grew at its limit of 70 ps at SS on the placement estimate; two
+pins are over the slew limit (0.401 ns at most), and the repair stage's
+incremental routes left two M4 spacing violations against the keep-out's
+obstruction, which a route beside clearance obstructions moved but did
+not remove.
 
 Run 015's final database is the repair stage's hold step (`make repair
 POST_ROUTE_REPAIR=hold`) on the threshold-only repair's database
@@ -169,6 +188,15 @@ stopped after about 37 minutes on a pin without access (`DRT-1231`) and
 one of which routed two nets again with the whole design checked (47.4 GB
 at the largest process's peak). Without those stops it takes about an
 hour.
+Run 018, from an empty build folder on a new machine of the same size (8
+threads, 14 for the router), took about 5 hours 15 minutes from synthesis
+to the final stage: synthesis, floorplan and grid 3 minutes, placement 27,
+the tree stage 12, global route 10, detailed routing 41 (44.7 GB at its
+peak), the threshold-only repair 10, the repair stage 2 hours 12 minutes
+(three route tries of 21 to 24 minutes stopped on `DRT-1231`, which
+`flow/repair_access_pins.txt` now heads off) and the setup round about 70
+minutes, the final stage 9; about 4 hours without the stopped tries.
+The sign-off of the level was not run in full on it.
 From synthesis to the level's verdict the stage times of runs 014 and 015
 add up to 6 hours 38 minutes on this machine, over the five-hour aim, and
 the path of run 017 (slew repair and setup round) adds about an hour more:
@@ -179,6 +207,7 @@ CI took 15.4 minutes on commit ca83cf4 (a clean clone with an empty home, on
 an idle machine), 18.8 minutes on commit ceb9600 beside the ECO's
 sign-off with `SIGNOFF_JOBS=4`, and 29.2 minutes on commit 7adcdff on
 run 014's slower machine, beside the ECO's fault target. On commit e0f86c0 it took 26.9 minutes on a clean clone with an empty home, beside run 016's setup-round session, and 32.1 minutes on commit f0cd53a beside run 017's final stage and repair session (`SIGNOFF_JOBS=4`).
+On commit e302c31 it took 15.1 minutes on a clean clone with an empty home, beside run 018's final stage and sign-off (`SIGNOFF_JOBS=4`).
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Documents

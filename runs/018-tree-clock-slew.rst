@@ -209,3 +209,39 @@ the time left:
   ``u_engine.u_node_buffer.g_read[1].data[250]/D`` (0.344 ns). Run 017
   had none; the setup round's size step grew 47 drivers here but not
   these two.
+- routing: 5 of 6 items passed; the metal spacing rule on M4 fails on
+  the two violations of the router's own report, ``net18884`` at (125.778,
+  107.004) um and ``net18915``, both against the keep-out's obstruction.
+
+The run ended SIGNOFF FAIL (electrical failed, routing and clocks open,
+the other classes not run) at 03:10, after 42 minutes.
+
+Own checks on the final layout (``make own-checks``, 10 minutes): the
+scan shift through all 16 chains of the final netlist (3,414 cycles), the
+four-state reset simulation (no unknown control output in 1,999 cycles
+after reset), the floorplan check, the Vt check (SLVT 0.8%) and the clock
+arrival check (mean 341.1 ps at SS, port registers within 48.5 ps at SS
+and 47.5 ps at FF) pass.
+
+CI: ``.ci/run`` on a clean clone of e302c31 with an empty home passed in
+15.1 minutes, beside the final stage and the sign-off.
+
+What stays open
+---------------
+
+- The clock-pin slew at TT, 0.554 ps over on one pin: the next tree stage
+  should hold the pins to a limit with margin for a leaf's routed wire to
+  an SRAM clock pin (about 60 ps at SS on the estimate would have grown
+  ``clkbuf_leaf_429_clk_regs`` a size further); that needs a rebuild from
+  the tree stage (about 4 hours on this machine).
+- Two pins over the slew limit after the setup round's size step, and the
+  two M4 spacing violations at the keep-out's west edge, both from the
+  repair stage's incremental work: the long-wire buffers of its slew step
+  and the router's detours beside the keep-out.
+- ``DRT-1231`` stops: each new layout brings new pins without an access
+  point in the incremental routes (three stops here, 21 to 24 minutes
+  each); the lists in ``flow/`` head off the known ones only.
+- The full sign-off of run 018's database (DRC, LVS, IR drop, equivalence,
+  the ``rtl`` check and the rest), the leakage ECO and its sign-off, the
+  views and ``signoff run --release`` were not run; the delivered
+  sign-off, ECO and views stay run 015's.

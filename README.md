@@ -49,7 +49,7 @@ from it.
 | Clock arrival (own budget) | mean 400 ps at SS, port registers within 58.8 ps | 341.1 ps; 48.5 ps at SS and 47.5 ps at FF (scripts/check_clock_arrival.py); all port-register items pass at SS, TT and FF (sign-off) | 018, e302c31 |
 | Clock slew at TT | 60 ps | 60.554 ps on 1 of 24,965 clock pins (`axi_awaddr_reg[33]`), in both modes (sign-off); run 017: 90.2 ps on 10 pins | 018, e302c31 |
 | Slew at SS | 320 ps | 2 pins over at SS, TT and FF in both modes, worst 0.401 ns at `wire18632/A` (sign-off, electrical class); run 017: none | 018, e302c31 |
-| Routing and DRC | no violation | 2 router violations, M4 spacing to the keep-out's obstruction at its west edge (the flow's own report; the route stage itself ended with none); sign-off's DRC and LVS not run on it; run 015: 1 router violation, DRC and LVS pass (sign-off) | 018, e302c31 |
+| Routing and DRC | no violation | 2 router violations, M4 spacing to the keep-out's obstruction at its west edge (sign-off's routing class, 5 of 6 items, and the flow's own report; the route stage itself ended with none); sign-off's DRC and LVS not run on it; run 015: 1 router violation, DRC and LVS pass (sign-off) | 018, e302c31 |
 | Static IR drop | 3% per rail | VDD 6.07 mV (0.87%), VSS 6.08 mV (0.87%) at the workload's activity (sign-off) | 015, a8e86e0 |
 | Line and branch coverage | 90% | 99.8% of lines, 99.3% of branches (passes in run 015 and CI) | CI, f52fdc5 |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | mutants check, c40334b |
@@ -109,6 +109,9 @@ pins are over the slew limit (0.401 ns at most), and the repair stage's
 incremental routes left two M4 spacing violations against the keep-out's
 obstruction, which a route beside clearance obstructions moved but did
 not remove.
+The project's own checks pass on run 018's final layout: scan shift through
+all 16 chains, the four-state reset simulation, the floorplan, the Vt mix
+and the clock arrival.
 
 Run 015's final database is the repair stage's hold step (`make repair
 POST_ROUTE_REPAIR=hold`) on the threshold-only repair's database
@@ -132,8 +135,7 @@ The views pass their check in a top of one instance at SS and FF.
 Of the project's own checks, scan shift through all 16 chains of the final
 netlist, the four-state reset simulation, the floorplan check and the Vt mix
 pass on run 015's layout, where the clock arrival failed at 73.4 ps; on run
-017's final layout the clock arrival (50.0 ps), floorplan and Vt checks
-pass, and scan shift and the reset simulation were not run.
+018's final layout all five pass (clock arrival 48.5 ps).
 `signoff run --release` was not run, because it allows no open item.
 Figures that rest on the SRAMs' typical-only Liberty (every path through a
 macro) are estimates.

@@ -29,7 +29,7 @@ export FLOW_HOME NUM_THREADS
 export FLOW_DIR := flow
 export LIB_DIR
 
-.PHONY: synth floorplan pdn place cts grt route repair repair-vt final check-floorplan check-floorplan-fault ci FORCE
+.PHONY: synth floorplan pdn place cts grt route repair repair-vt touchup final check-floorplan check-floorplan-fault ci FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/synth.v
@@ -155,6 +155,24 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/inputs.sha256
 	    || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
 	@tail -3 $(ROUTE_DIR)/route_drc.rpt
 
+# ROUTE TRIES
+# The first route of a post-route stage: an incremental route that stops on
+# a pin without an access point (DRT-1231) is tried again, up to four times,
+# with the wires of every net on that pin's cell removed as well. $(1) names
+# the stage's route command, $(2) its folder, $(3) what the first try
+# routes (REROUTE of flow/repair_route.tcl).
+define ROUTE_TRIES
+for try in 1 2 3 4; do \
+    if $(call $(1),repair_placed.odb,$(3),repair_routed.odb,route_drc_first.rpt,0,repair_route_$$try); then \
+        break; \
+    fi; \
+    pins=`sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(2)/repair_route_$$try.log`; \
+    if [ -z "$$pins" ] || [ $$try -eq 4 ]; then tail -20 $(2)/repair_route_$$try.log; exit 1; fi; \
+    echo "route try $$try stopped on a pin without access: $$pins"; \
+    echo "$$pins" >> $(2)/access_pins.txt; \
+done
+endef
+
 # POST-ROUTE REPAIR
 # Clock buffers of late port registers (REPAIR_CLOCK=1), slew and capacitance, setup and hold
 # on the extracted wires (flow/repair.tcl), then a route of the repaired
@@ -222,15 +240,7 @@ $(REPAIR_DIR)/repair.odb: $(REPAIR_DIR)/inputs.sha256
 	    || { tail -20 $(REPAIR_DIR)/repair.log; exit 1; }
 	@cat $(REPAIR_DIR)/timing_summary_before.txt $(REPAIR_DIR)/timing_summary_placed.txt
 	grep -v '^#' flow/repair_access_pins.txt > $(REPAIR_DIR)/access_pins.txt
-	for try in 1 2 3 4; do \
-	    if $(call REPAIR_ROUTE_RUN,repair_placed.odb,$(REPAIR_REROUTE),repair_routed.odb,route_drc_first.rpt,0,repair_route_$$try); then \
-	        break; \
-	    fi; \
-	    pins=`sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(REPAIR_DIR)/repair_route_$$try.log`; \
-	    if [ -z "$$pins" ] || [ $$try -eq 4 ]; then tail -20 $(REPAIR_DIR)/repair_route_$$try.log; exit 1; fi; \
-	    echo "route try $$try stopped on a pin without access: $$pins"; \
-	    echo "$$pins" >> $(REPAIR_DIR)/access_pins.txt; \
-	done
+	$(call ROUTE_TRIES,REPAIR_ROUTE_RUN,$(REPAIR_DIR),$(REPAIR_REROUTE))
 	@tail -3 $(REPAIR_DIR)/route_drc_first.rpt
 	$(call REPAIR_ROUTE,repair_routed.odb,$(REPAIR_DIR)/route_drc_first.rpt,repair.odb,route_drc.rpt,1,repair_route_violations)
 	@tail -3 $(REPAIR_DIR)/route_drc.rpt
@@ -277,19 +287,61 @@ $(REPAIR_SETUP_DIR)/repair.odb: $(REPAIR_SETUP_DIR)/inputs.sha256
 	    || { tail -20 $(REPAIR_SETUP_DIR)/repair.log; exit 1; }
 	@cat $(REPAIR_SETUP_DIR)/timing_summary_before.txt
 	grep -v '^#' flow/repair_setup_access_pins.txt > $(REPAIR_SETUP_DIR)/access_pins.txt
-	for try in 1 2 3 4; do \
-	    if $(call SETUP_ROUTE_RUN,repair_placed.odb,changed,repair_routed.odb,route_drc_first.rpt,0,repair_route_$$try); then \
-	        break; \
-	    fi; \
-	    pins=`sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(REPAIR_SETUP_DIR)/repair_route_$$try.log`; \
-	    if [ -z "$$pins" ] || [ $$try -eq 4 ]; then tail -20 $(REPAIR_SETUP_DIR)/repair_route_$$try.log; exit 1; fi; \
-	    echo "route try $$try stopped on a pin without access: $$pins"; \
-	    echo "$$pins" >> $(REPAIR_SETUP_DIR)/access_pins.txt; \
-	done
+	$(call ROUTE_TRIES,SETUP_ROUTE_RUN,$(REPAIR_SETUP_DIR),changed)
 	@tail -3 $(REPAIR_SETUP_DIR)/route_drc_first.rpt
 	$(call SETUP_ROUTE_RUN,repair_routed.odb,$(REPAIR_SETUP_DIR)/route_drc_first.rpt,repair.odb,route_drc.rpt,1,repair_route_violations) \
 	    || { tail -20 $(REPAIR_SETUP_DIR)/repair_route_violations.log; exit 1; }
 	@tail -3 $(REPAIR_SETUP_DIR)/route_drc.rpt
+
+# TOUCH-UP ON THE SETUP ROUND'S ROUTES
+# The last misses of the setup round's routed database, mended by ECO
+# (flow/touchup.tcl) on its extraction: the drivers of clock nets whose
+# register pins reach TOUCHUP_CLOCK_LIMIT ps of slew at TT (read by
+# flow/clock_slew_tt.tcl in a session of its own) grow until those pins would
+# read TOUCHUP_CLOCK_TARGET ps; nets with a pin over the slew limit are
+# routed again; setup and hold are repaired as in the setup round; and the
+# cells of the setup round's router violations that stand within
+# TOUCHUP_KEEPOUT_CLEARANCE um of the keep-out move out of that band. The
+# nets that changed are then routed as in the setup round.
+TOUCHUP_DIR := $(BUILD)/touchup
+TOUCHUP_CLOCK_LIMIT ?= 59.0
+TOUCHUP_CLOCK_TARGET ?= 57.5
+TOUCHUP_KEEPOUT_CLEARANCE ?= 1.0
+TOUCHUP_ROUTE_RUN = STAGE_DIR=$(TOUCHUP_DIR) NUM_THREADS=$(ROUTE_THREADS) GUIDES=$(TOUCHUP_DIR)/repair.guide \
+    DATABASE=$(TOUCHUP_DIR)/$(1) REROUTE=$(2) OUTPUT=$(3) DRC_REPORT=$(4) FILL=$(5) \
+    ACCESS_PINS=$(TOUCHUP_DIR)/access_pins.txt $(OPENROAD) flow/repair_route.tcl > $(TOUCHUP_DIR)/$(6).log 2>&1
+
+.PHONY: touchup
+touchup: $(TOUCHUP_DIR)/repair.odb
+
+$(TOUCHUP_DIR)/inputs.sha256: $(REPAIR_SETUP_DIR)/repair.odb FORCE
+	@mkdir -p $(TOUCHUP_DIR)
+	@echo "TOUCHUP_CLOCK_LIMIT=$(TOUCHUP_CLOCK_LIMIT) TOUCHUP_CLOCK_TARGET=$(TOUCHUP_CLOCK_TARGET) TOUCHUP_KEEPOUT_CLEARANCE=$(TOUCHUP_KEEPOUT_CLEARANCE)" \
+	    > $(TOUCHUP_DIR)/mode.new
+	@if cmp -s $(TOUCHUP_DIR)/mode.new $(TOUCHUP_DIR)/mode.txt; then rm $(TOUCHUP_DIR)/mode.new; else mv $(TOUCHUP_DIR)/mode.new $(TOUCHUP_DIR)/mode.txt; fi
+	$(call stamp,$(TOUCHUP_DIR)/mode.txt flow/extract.tcl flow/clock_slew_tt.tcl flow/clock_slew.tcl flow/touchup.tcl \
+	    flow/repair_route.tcl flow/corners.tcl flow/reports.tcl $(SDC) $< $(REPAIR_SETUP_DIR)/route_drc.rpt)
+
+$(TOUCHUP_DIR)/repair.odb: $(TOUCHUP_DIR)/inputs.sha256 $(LIB_DIR)/unpacked
+	STAGE_DIR=$(TOUCHUP_DIR) DATABASE=$(REPAIR_SETUP_DIR)/repair.odb EXTRACT_SESSION=1 \
+	    $(OPENROAD) flow/extract.tcl > $(TOUCHUP_DIR)/extract.log 2>&1 \
+	    || { tail -20 $(TOUCHUP_DIR)/extract.log; exit 1; }
+	STAGE_DIR=$(TOUCHUP_DIR) DATABASE=$(TOUCHUP_DIR)/extracted.odb SPEF=$(TOUCHUP_DIR)/extracted.spef SDC=$(SDC) \
+	    LIMIT=$(TOUCHUP_CLOCK_LIMIT) $(OPENROAD) flow/clock_slew_tt.tcl > $(TOUCHUP_DIR)/clock_slew_tt.log 2>&1 \
+	    || { tail -20 $(TOUCHUP_DIR)/clock_slew_tt.log; exit 1; }
+	@grep "clock pin slew at TT" $(TOUCHUP_DIR)/clock_slew_tt.log
+	STAGE_DIR=$(TOUCHUP_DIR) DATABASE=$(TOUCHUP_DIR)/extracted.odb SPEF=$(TOUCHUP_DIR)/extracted.spef SDC=$(SDC) \
+	    NUM_THREADS=$(ROUTE_THREADS) CLOCK_SLEW_TT=$(TOUCHUP_DIR)/clock_slew_tt.txt CLOCK_SLEW_TARGET=$(TOUCHUP_CLOCK_TARGET) \
+	    VIOLATIONS=$(REPAIR_SETUP_DIR)/route_drc.rpt KEEPOUT_CLEARANCE=$(TOUCHUP_KEEPOUT_CLEARANCE) \
+	    $(OPENROAD) flow/touchup.tcl > $(TOUCHUP_DIR)/touchup.log 2>&1 \
+	    || { tail -20 $(TOUCHUP_DIR)/touchup.log; exit 1; }
+	@cat $(TOUCHUP_DIR)/timing_summary_before.txt $(TOUCHUP_DIR)/timing_summary_placed.txt
+	: > $(TOUCHUP_DIR)/access_pins.txt
+	$(call ROUTE_TRIES,TOUCHUP_ROUTE_RUN,$(TOUCHUP_DIR),changed)
+	@tail -3 $(TOUCHUP_DIR)/route_drc_first.rpt
+	$(call TOUCHUP_ROUTE_RUN,repair_routed.odb,$(TOUCHUP_DIR)/route_drc_first.rpt,repair.odb,route_drc.rpt,1,repair_route_violations) \
+	    || { tail -20 $(TOUCHUP_DIR)/repair_route_violations.log; exit 1; }
+	@tail -3 $(TOUCHUP_DIR)/route_drc.rpt
 
 # THRESHOLD-ONLY POST-ROUTE REPAIR
 # Setup, slew and hold on the routed database by threshold swaps alone
@@ -309,7 +361,7 @@ $(REPAIR_VT_DIR)/repair_vt.odb: $(REPAIR_VT_DIR)/inputs.sha256 $(LIB_DIR)/unpack
 # layout and stay empty cells, which sign-off reads as black boxes. KLayout
 # finds the LEFs from the DEF's real folder, so both paths are resolved.
 # The final stage reads by default (POST_ROUTE_REPAIR=slew, set at the top)
-# the setup round's database (run 017). With POST_ROUTE_REPAIR=hold it reads
+# the touch-up's database, made on the setup round's (run 019). With POST_ROUTE_REPAIR=hold it reads
 # the repair stage's database made by its hold step alone on the
 # threshold-only repair's database: in run 015 that added 63 hold buffers and
 # routed their 126 nets again, with the 5 nets of the cell in
@@ -321,7 +373,7 @@ $(REPAIR_VT_DIR)/repair_vt.odb: $(REPAIR_VT_DIR)/inputs.sha256 $(LIB_DIR)/unpack
 # of the whole design took setup at SS to -150.8 ps in run 011 and, after
 # clock buffer changes, to -180.7 ps in run 012.
 ifeq ($(POST_ROUTE_REPAIR),slew)
-FINAL_INPUT := $(REPAIR_SETUP_DIR)/repair.odb
+FINAL_INPUT := $(TOUCHUP_DIR)/repair.odb
 else ifneq ($(filter 1 hold,$(POST_ROUTE_REPAIR)),)
 FINAL_INPUT := $(REPAIR_DIR)/repair.odb
 else ifeq ($(POST_ROUTE_REPAIR),vt)

@@ -361,7 +361,8 @@ $(REPAIR_VT_DIR)/repair_vt.odb: $(REPAIR_VT_DIR)/inputs.sha256 $(LIB_DIR)/unpack
 # layout and stay empty cells, which sign-off reads as black boxes. KLayout
 # finds the LEFs from the DEF's real folder, so both paths are resolved.
 # The final stage reads by default (POST_ROUTE_REPAIR=slew, set at the top)
-# the touch-up's database, made on the setup round's (run 019). With POST_ROUTE_REPAIR=hold it reads
+# the touch-up's database, made on the setup round's (run 019);
+# POST_ROUTE_REPAIR=setup reads the setup round's own (runs 017 and 018). With POST_ROUTE_REPAIR=hold it reads
 # the repair stage's database made by its hold step alone on the
 # threshold-only repair's database: in run 015 that added 63 hold buffers and
 # routed their 126 nets again, with the 5 nets of the cell in
@@ -374,6 +375,8 @@ $(REPAIR_VT_DIR)/repair_vt.odb: $(REPAIR_VT_DIR)/inputs.sha256 $(LIB_DIR)/unpack
 # clock buffer changes, to -180.7 ps in run 012.
 ifeq ($(POST_ROUTE_REPAIR),slew)
 FINAL_INPUT := $(TOUCHUP_DIR)/repair.odb
+else ifeq ($(POST_ROUTE_REPAIR),setup)
+FINAL_INPUT := $(REPAIR_SETUP_DIR)/repair.odb
 else ifneq ($(filter 1 hold,$(POST_ROUTE_REPAIR)),)
 FINAL_INPUT := $(REPAIR_DIR)/repair.odb
 else ifeq ($(POST_ROUTE_REPAIR),vt)

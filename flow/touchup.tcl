@@ -43,11 +43,19 @@ proc cell_states {block} {
 set states_before [cell_states $block]
 set reroute_nets {}
 
+# GLOBAL ROUTE OF THE CHANGED NETS ON M6 AND M7
+# The nets that the touch-up changes are routed globally on M6 and M7, the
+# layers of lowest resistance. The route stage's resistance-aware global
+# route had put the clock nets there (run 018: 49 of the 66 um of
+# clknet_leaf_429_clk_regs, 166 of the 173 um of the branch net above it),
+# but the incremental global route takes a leaf clock net as a signal net,
+# and without this a first touch-up of run 018 routed that leaf net on M2 and
+# M3 and the branch net on M4 and M5: the leaf's registers and the FIFO
+# macro's clock pin came later, hold at FF fell to -23.3 ps and the port
+# registers went to 69.5 ps from the mean (runs/019).
 remove_fillers
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.7
-set_global_routing_layer_adjustment M3 0.5
-set_global_routing_layer_adjustment M4-M7 0.15
+set_routing_layers -signal M6-M7 -clock M6-M7
+set_global_routing_layer_adjustment M6-M7 0.15
 global_route -start_incremental
 
 # CLOCK-PIN SLEW AT TT

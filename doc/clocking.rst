@@ -439,3 +439,36 @@ The limit of 70 ps at SS leaves too little margin for that leaf's routed
 wire to the macro; the setup round later made it SLVT at its size for the
 port registers. The port registers read 48.5 ps from the mean at SS and
 47.5 ps at FF in the final stage's reports.
+
+Clock-pin slew at TT after routing
+----------------------------------
+
+The tree stage's limit is set at SS on the placement estimate, and the
+routed wire of a leaf that also drives an SRAM clock pin can take a pin
+past sign-off's 60 ps at TT, as in run 018. The touch-up stage
+(``flow/touchup.tcl``, ``make touchup``) therefore reads the clock-pin slew
+at TT on the setup round's extraction, in a session of its own with the TT
+libraries (``flow/clock_slew_tt.tcl``; on run 018's final extraction it read
+60.55 ps on ``axi_awaddr_reg[33]``, as sign-off did), and lists each clock
+net with a register or clock-gate pin at or over 59 ps. The driver of each
+listed net grows in its own flavour until the net's worst pin at SS is
+under its SS figure scaled by 57.5 ps over its TT figure, since the wire's
+share of the slew does not change with the corner.
+
+In run 019 this grew two leaves to BUFx12f: ``clkbuf_leaf_429_clk_regs``
+(60.55 ps at TT, 74.4 ps at SS, target 70.6 ps; 67.5 ps after) and
+``clkbuf_leaf_249_clk_regs`` (59.57 ps at TT; 66.6 ps at SS after). A
+larger buffer changes its footprint, so the leaf net and the branch net
+above it are routed again. The first try of the stage let the incremental
+global route choose their layers: it takes a leaf clock net as a signal
+net and routed ``clknet_leaf_429_clk_regs`` on M2 and M3 (the route stage
+had put 49 of its 66 um on M6 and M7) and the branch net ``net11753`` on
+M4 and M5 (166 of 173 um on M6 and M7 before). The leaf's registers and the
+output FIFO macro ``u_fifo_2`` then took their clock later: hold at FF fell
+to -23.3 ps and the port registers went to 69.5 ps from the mean at FF.
+The stage now routes its nets globally on M6 and M7 alone; with that, the
+final stage read hold at FF +3.8 ps and the port registers within 48.7 ps
+of the mean at SS and 47.8 ps at FF, and a TT session on the final
+extraction read the worst register or clock-gate clock pin at 57.84 ps
+(``u_output_fifo.u_head_gate.u_icg_copy_34``, a leaf the stage did not
+touch), the pins of ``clkbuf_leaf_429_clk_regs``'s registers under 50 ps.

@@ -147,10 +147,49 @@ It writes no database.
 Results
 -------
 
-The ECO ran in run 015 on the final database, which is now the hold
-repair's on the threshold-only repair's (setup +0.7 ps at SS with TNS 0,
-hold +4.1 ps at FF).
-Its figures below are those of ``build/eco/summary.txt``.
+The ECO ran in run 019 on the final database, the touch-up's on the
+setup round's, which sign-off passes in full (setup +7.8 ps at SS with
+TNS 0, hold +3.8 ps at FF), from ``make signoff`` with 3 threads beside the
+level's sign-off: 24 minutes, GDS included. Its figures are those of
+``build/eco/summary.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 019)
+     - Before
+     - After the swap
+   * - Leakage at FF, standard cells
+     - 45.95 uW
+     - 24.87 uW (-46%)
+   * - Leakage at SS, standard cells
+     - 813.72 uW
+     - 445.86 uW (-45%)
+   * - Leakage of the seven SRAMs (typical view)
+     - 902.3 uW
+     - 902.3 uW
+   * - RVT / LVT / SLVT
+     - 32.6% / 66.7% / 0.8%
+     - 84.9% / 14.7% / 0.4%
+   * - Setup WNS and TNS at SS
+     - +7.8 ps, 0
+     - +6.2 ps, 0
+   * - Hold WNS at SS, TT, FF
+     - +20.9, +12.8, +3.8 ps
+     - +20.7, +12.7, +3.8 ps
+   * - Pins over the slew or capacitance limit (any corner)
+     - 0
+     - 0
+
+53,443 LVT cells went to RVT, 283 SLVT cells to RVT and 71 to LVT, and
+11,271 candidates kept their flavour after a take-back. The ECO's sign-off
+on ``signoff/bvh_eco.toml`` is in ``runs/019-touchup.rst``.
+OpenROAD's own power recovery (``make eco-recover``) was not run on this
+database; the comparison below is run 015's.
+
+The ECO ran in run 015 on that run's final database, the hold repair's on
+the threshold-only repair's (setup +0.7 ps at SS with TNS 0, hold +4.1 ps
+at FF), with these figures:
 
 .. list-table::
    :header-rows: 1

@@ -287,6 +287,16 @@ The rows under it are cut at whole sites, a placement blockage covers it, and
 every routing layer from M1 to Pad carries an obstruction over it.
 pdngen leaves obstructed areas empty, so no strap or via is drawn there.
 
+A cell may stand against the keep-out's edge. In run 018 two cells that the
+post-route repairs had put 0.15 um from its west edge, at the end of nets
+that come round the keep-out, had their input pins reached by M4 wire ends
+0.061 um from the obstruction, which the router left as spacing
+violations. The touch-up stage (``flow/touchup.tcl``) moves every cell of a
+net with a router violation that stands within 1 um of an obstruction out
+of that band, behind a placement blockage over the obstruction grown by
+1 um for the legalizer alone; in run 019 it moved those two cells about
+0.9 um west and their nets routed without a violation.
+
 Macros
 ------
 

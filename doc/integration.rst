@@ -9,9 +9,10 @@ the west edge, and the memory fabric, which takes the AXI4 writes on the east
 edge.
 The configuration rings of the eight blocks are chained along their north
 edges.
-The design is not signed off, and the figures below name the run that made
-them.
-Run 011 is the release run, and its delivered database is the leakage ECO's.
+The level is signed off on run 019's final database (``signoff run
+signoff/bvh.toml``: SIGNOFF PASS), and the figures below name the run that
+made them. The delivered database is the leakage ECO's on run 019's final
+database, from which the views are written.
 
 Outline and keep-out
 --------------------
@@ -26,7 +27,7 @@ monitor.
 It is centred at 40% of the core width and 60% of its height, at x 125.808 to
 149.808 um and y 90.978 to 114.978 um from the block's origin.
 The block places no cell, power strap or via there, and the floorplan check
-finds no shape of any layer inside it on the final layout of run 011.
+finds no shape of any layer inside it on the final layout of run 019.
 
 The LEF obstructs the square on every layer, so that no tool of the top level
 places or routes there by accident.
@@ -140,11 +141,11 @@ level that holds every point of the pins at the supply.
 Sign-off computes the drop from the power of the workload run at TT, with
 6 mW for each 256x256 macro and 3 mW for each 64x256 macro, 33 mW for the
 seven.
-On the final layout of run 011 the block draws 87.3 mW at that activity and
-drops 6.06 mV (0.87%) on VDD and 6.08 mV (0.87%)
-on VSS, well within its 2% share.
-The worst points lie in the west of the middle band, at (85.2, 140.7) um on
-VDD and (85.0, 133.4) um on VSS.
+On the final layout of run 019 the block draws 87.26 mW at that activity
+and drops 5.49 mV (0.79%) on VDD and 5.96 mV (0.85%) on VSS, well within
+its 2% share (run 011: 6.06 and 6.08 mV).
+The worst points lie in the west of the middle band, at a branch buffer of
+the clock tree at (85.0, 133.7) um on VDD and (85.0, 133.4) um on VSS.
 These figures rest on the macros' fixed powers and typical-only models, so
 they are estimates.
 
@@ -176,7 +177,8 @@ Clocks and resets
 The top level's clock tree must clock the registers that face the block at
 the block's mean clock arrival, because the port budgets count from it.
 The mean arrival is written beside each Liberty view.
-For run 011's delivered database, without a driving cell on the clock pins:
+For run 019's delivered database, without a driving cell on the clock pins
+(``build/views/bvh_emitter_ss_clocks.txt`` and its FF twin):
 
 .. list-table::
    :header-rows: 1
@@ -185,16 +187,16 @@ For run 011's delivered database, without a driving cell on the clock pins:
      - Mean arrival at SS
      - Mean arrival at FF
    * - ``clk``
-     - 326.3 ps
-     - 208.5 ps
+     - 324.4 ps
+     - 207.6 ps
    * - ``cfg_clk``
-     - 162.4 ps
-     - 102.9 ps
+     - 165.1 ps
+     - 105.1 ps
 
-With the SDC's driving cells the mean arrival of ``clk`` is 343.7 ps at SS,
-within the 400 ps budget of ``doc/clocking.rst``, but the port registers of
-``clk`` lie up to 73.6 ps from the mean at SS against 58.8 ps (run 011).
-That miss stands in ``signoff/pending``.
+With the SDC's driving cells the mean arrival of ``clk`` is 341.5 ps at SS,
+within the 400 ps budget of ``doc/clocking.rst``, and the port registers of
+``clk`` lie within 48.7 ps of the mean at SS, 47.2 ps at TT and 47.8 ps at
+FF against 58.8 ps (sign-off, run 019; run 011 had 73.6 ps at SS).
 
 Configuration ring
 ------------------
@@ -297,7 +299,7 @@ The test controller holds ``test_mode`` and ``scan_en`` at 1, runs both clocks
 at 10 ns and shifts all chains at once, 1,643 cycles to fill the longest.
 Each chain inverts once for every scan flop, whose only output is QN, and the
 scan shift check traces the inversion of each.
-All 16 chains of run 011's final netlist shifted correctly in 3,414 cycles
+All 16 chains of run 019's final netlist shifted correctly in 3,414 cycles
 (``doc/verification.rst``).
 
 AXI4 use
@@ -373,12 +375,12 @@ tree path, so the check below propagates the clocks from the block's pins.
   ``clk``.
   The table compares the check below with flat timing of the netlist, the
   views' SPEF and the block's SDC without drivers, one corner at a time, on
-  run 008's layout; it has not been measured again on run 011's.
+  run 008's layout; it has not been measured again on a later layout.
   The top level must keep that margin on the ports or time the block flat
   with its netlist, SPEF and SDC.
 * Every loaded net of the final layout has its parasitics (sign-off's
-  parasitics check, run 011), since the flops that drive output ports are
-  named apart from the ports.
+  parasitics check, runs 011 and 019), since the flops that drive output
+  ports are named apart from the ports.
 
 .. list-table::
    :header-rows: 1
@@ -429,7 +431,8 @@ arc that should have one, and on any negative slack.
 ``make check-views-fault`` gives it a copy of the SS model in which
 ``bn_ready`` rises 3 ns after the clock, which it must fail.
 
-On run 011's delivered database the check passed at both corners:
+On run 019's delivered database the check passed at both corners (run
+011's figures in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -440,20 +443,20 @@ On run 011's delivered database the check passed at both corners:
      - Setup at FF
      - Hold at FF
    * - ``bn_*``
-     - 66.5 ps (``bn_ready``)
-     - 47.7 ps
-     - 348.3 ps
-     - 18.3 ps
+     - 76.6 ps (``bn_ready``; 66.5)
+     - 92.1 ps (47.7)
+     - 355.5 ps (348.3)
+     - 40.8 ps (``bn_data[34]``; 18.3)
    * - ``axi_*``
-     - 80.6 ps (``axi_awready``)
-     - 145.7 ps
-     - 302.2 ps
-     - 57.7 ps
+     - 82.6 ps (``axi_awready``; 80.6)
+     - 153.0 ps (145.7)
+     - 304.2 ps (302.2)
+     - 60.5 ps (57.7)
    * - ``ring_*``
-     - 5,263 ps
-     - 93.4 ps
-     - 5,573 ps
-     - 49.9 ps
+     - 5,269 ps (5,263)
+     - 88.2 ps (93.4)
+     - 5,572 ps (5,573)
+     - 43.4 ps (49.9)
 
 The fault run failed as it must (``FAIL bn setup: bn_ready -2002.7 ps``,
 run 011).
@@ -462,13 +465,14 @@ their budgets through the models.
 It does not show that they meet them flat, which the comparison above
 contradicts at ``axi_awready``.
 
-In run 011 the views took 4.3 minutes with three sessions at a time and 2
-threads a session: 16 seconds and 1.3 GB for the LEF and netlist, 2.5
-minutes and 2.6 GB for each model with its SPEF, and under 2 minutes and up
-to 3.6 GB for each SDC.
+In run 019 the views' sessions took 20 seconds and 1.3 GB for the LEF and
+netlist, 3.2 and 2.0 minutes and 2.6 GB for the SS and FF models with their
+SPEF, and 1.6 and 1.4 minutes and up to 3.5 GB for the two SDCs, with 2
+threads a session beside the ECO's sign-off (run 011: 4.3 minutes in all
+with three sessions at a time).
 Run 008's ``bvh_emitter_func.sdc``, read back onto its final layout at SS,
 gave that run's sign-off slack (setup -56.7 ps, hold -44.5 ps); this has not
-been repeated on run 011.
+been repeated on a later layout.
 No top level has read the views yet.
 
 Estimates

@@ -370,8 +370,8 @@ is full.
 0 in a copy of the placed netlist and requires the check to fail on chain 5
 alone; it did so on the placement of run 007 (``FAIL chain 5 length 1643
 inverted: the trace after flop 820 ... reaches 0 scan inputs``).
-On the final netlist of run 011 all 16 chains passed (``SCAN PASS 16 chains,
-3414 cycles``).
+On the final netlists of runs 011 and 019 all 16 chains passed (``SCAN
+PASS 16 chains, 3414 cycles``; run 019: 102,749 cells, 24,965 scan flops).
 A run takes about 9 minutes at 25,000 flops.
 
 Four-state reset simulation

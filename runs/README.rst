@@ -6,8 +6,9 @@ file named in the first column.
 ``runs/signoff.csv`` holds the main figures of the last full sign-off run. It
 is written by the sign-off command's ``--record`` (run 010), and the
 sign-off's ``record`` check compares later runs with it.
-It holds run 014's figures; run 015's sign-off, run without ``--record``,
-passed that check against them (all 20 figures within 2%).
+It holds run 019's figures, from the sign-off runs that ``make signoff``
+made with ``--record``; run 015's sign-off, run without ``--record``, had
+passed that check against run 014's (all 20 figures within 2%).
 WNS and TNS are setup figures at SS with the sign-off SDC (5% derates, 35 ps
 uncertainty); hold is the worst hold slack at FF before the clock tree unless
 the stage says otherwise.
@@ -202,3 +203,16 @@ the stage says otherwise.
      - 0
      - 2 router violations at the keep-out
      - 17,321 cells, 15,840 macros
+   * - 019-touchup
+     - fbb509e, aafb5c0
+     - touch-up on run 018's setup round (two leaf clock buffers larger,
+       two buffers on slow nets, two cells off the keep-out, 13 nets routed
+       globally on M6 and M7; first try with the incremental route's own
+       layers: hold -0.0233 at FF, taken out); final database; full
+       sign-off SIGNOFF PASS; leakage ECO, its sign-off and the views
+     - +0.0078 (sign-off)
+     - 0
+     - +0.0038 at FF (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 17,322 cells, 15,840 macros

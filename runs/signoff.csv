@@ -2,21 +2,21 @@ name,figure,value
 bvh,bench_contexts,3
 bvh,bench_full_node_cycles,10.452
 bvh,bench_node_cycles,6.917
-bvh,cell_area_um2,17258.4
+bvh,cell_area_um2,17321.9
 bvh,core_area_um2,58051.3
 bvh,die_area_um2,59161.1
 bvh,excepted_endpoints,512
 bvh,exceptions,8
 bvh,full_node_rate_excess_cycles,-1.548
-bvh,hold_slack_ns,-0.005638
+bvh,hold_slack_ns,0.003763
 bvh,max_delays_ns,1.176
 bvh,node_rate_excess_cycles,-5.083
 bvh,period_ns,1.176
-bvh,power_mw,87.3502
-bvh,setup_slack_ns,0.001111
+bvh,power_mw,87.2593
+bvh,setup_slack_ns,0.007842
 bvh,synth_cells,94140
 bvh,timed_endpoints,110408
-bvh,wire_length_um,1.02194e+06
+bvh,wire_length_um,992096
 bvh_eco,bench_contexts,3
 bvh_eco,bench_full_node_cycles,10.452
 bvh_eco,bench_node_cycles,6.917

@@ -6,8 +6,9 @@ file named in the first column.
 ``runs/signoff.csv`` holds the main figures of the last full sign-off run. It
 is written by the sign-off command's ``--record`` (run 010), and the
 sign-off's ``record`` check compares later runs with it.
-It holds run 019's figures, from the sign-off runs that ``make signoff``
-made with ``--record``; run 015's sign-off, run without ``--record``, had
+Its ``bvh`` rows hold run 019's figures, from the level's sign-off with
+``--record``; its ``bvh_eco`` rows are still run 014's, since run 019's
+ECO sign-off was cut off before its record; run 015's sign-off, run without ``--record``, had
 passed that check against run 014's (all 20 figures within 2%).
 WNS and TNS are setup figures at SS with the sign-off SDC (5% derates, 35 ps
 uncertainty); hold is the worst hold slack at FF before the clock tree unless
@@ -209,10 +210,23 @@ the stage says otherwise.
        two buffers on slow nets, two cells off the keep-out, 13 nets routed
        globally on M6 and M7; first try with the incremental route's own
        layers: hold -0.0233 at FF, taken out); final database; full
-       sign-off SIGNOFF PASS; leakage ECO, its sign-off and the views
+       sign-off SIGNOFF PASS; leakage ECO and views pass; the ECO's
+       sign-off cut off by the machine's shutdown
      - +0.0078 (sign-off)
      - 0
      - +0.0038 at FF (sign-off)
      - 0
      - 0 router violations; DRC and LVS pass
      - 17,322 cells, 15,840 macros
+   * - 020-release-rebuild
+     - 69cbd39
+     - ``make signoff`` from a clean checkout on a slower machine, with
+       ``--release --record``; every stage repeated runs 018 and 019 to
+       the last digit as far as it went (the setup round's second route session); about 9 h 30 min
+       for the whole run there, so not finished
+     - +0.0008 (threshold-only repair)
+     - 0
+     - -0.0014 at FF (threshold-only repair)
+     - 0
+     - 0 router violations after the route stage
+     - as runs 018 and 019

@@ -21,7 +21,7 @@ assembler east of it and the AXI writer in the east.
 ## Targets and results
 
 `make` now builds run 019's final database (commit aafb5c0): run 018's
-stages, rebuilt from an empty build folder on this machine (the tree stage
+stages, rebuilt from an empty build folder on its machine (the tree stage
 mends the clock-pin slew before routing; then the route, the
 threshold-only repair, the slew repair and the setup round on its
 routes), and since run 019 the touch-up on the setup round's routes
@@ -42,8 +42,12 @@ their check (`VIEWS PASS` at SS and FF) passed; the ECO's sign-off on
 frozen checks among them, when the machine was shut down, before its
 routing class, goals and record ran, and `signoff run --release` had not
 finished on either configuration (runs/019). The build folder was lost
-with that machine; run 020 rebuilds the level, the ECO and the views from
-a clean checkout and gives both sign-offs and both release runs.
+with that machine. Run 020, one `make signoff` from a clean checkout of
+commit 69cbd39 with `--release`, was to give both sign-offs and both
+release runs; on its slower machine it had reached the setup round's second route session when
+the working session ended, figure for figure as runs 018 and 019.
+Release 1.0 is therefore not made: no commit has yet had its release run
+end in SIGNOFF PASS on both configurations.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -78,7 +82,13 @@ a clean checkout and gives both sign-offs and both release runs.
   the clock arrival); the leakage ECO and the views' check.
 - Open: the ECO's sign-off in full and `signoff run --release` on both
   configurations, and one `make signoff` from a clean checkout that gives
-  all of them in one run (run 020).
+  all of them in one run. Run 020 is that run, started from a clean clone
+  of commit 69cbd39; it repeated runs 018 and 019 figure for figure as far
+  as it went (the setup round's second route session), but its machine takes about 9 h 30 min for
+  the whole of it, longer than a working session
+  (runs/020-release-rebuild.rst).
+- Open: the run-time aim of five hours from synthesis to the verdict;
+  about 5 h 15 min on run 018's and 019's machine (stage times below).
 
 How runs 008 to 018 closed the classes one by one, and the attempts that
 did not, is in runs/ (runs/README.rst has the table): the rebuilt tree
@@ -119,48 +129,42 @@ OpenROAD-flow-scripts' ASAP7 platform at `$FLOW_HOME/platforms/asap7`.
 | `python3 model/gen_cases.py` | regenerates the test cases under `tests/cases/` |
 
 `.ci/run` calls `make ci`.
-In run 014 the stages from synthesis through routing and the threshold-only
-repair took 3 hours 32 minutes on this machine (8 threads, 14 for the
-router): synthesis, floorplan and grid 10 minutes, placement 62 (22 on run
-011's machine with the same inputs and threads), the clock tree 15, global
-route 19, detailed routing 88 (44.9 GB at its peak) and the threshold-only
-repair 18.
-In run 015 the hold repair took 60 minutes (7 for repair, 49 for the route
-of its nets, 46.2 GB at the router's peak, so nothing may run beside it),
-the final stage 24 and its GDS and picture 9, the level's sign-off 93
-(8 jobs) beside the own checks (14) and the ECO (32, GDS included), and
-the ECO's sign-off 99 (6 jobs) beside the views (18) and their check.
-In run 016 the repair stage with its slew step took 67 minutes (13 for the
-repair session with its full global route of the 1,673 changed nets, 54
-for their route, 45.6 GB at the router's peak) and the final stage 10 with
-its GDS and picture; the incremental global route of the same nets had
-taken about 85 minutes.
-In run 017 the setup round took 3 hours 16 minutes: 10 minutes for its
-extraction and repair session, and four router sessions, two of which
-stopped after about 37 minutes on a pin without access (`DRT-1231`) and
-one of which routed two nets again with the whole design checked (47.4 GB
-at the largest process's peak). Without those stops it takes about an
-hour.
-Run 018, from an empty build folder on a new machine of the same size (8
-threads, 14 for the router), took about 5 hours 15 minutes from synthesis
-to the final stage: synthesis, floorplan and grid 3 minutes, placement 27,
-the tree stage 12, global route 10, detailed routing 41 (44.7 GB at its
-peak), the threshold-only repair 10, the repair stage 2 hours 12 minutes
-(three route tries of 21 to 24 minutes stopped on `DRT-1231`, which
-`flow/repair_access_pins.txt` now heads off) and the setup round about 70
-minutes, the final stage 9; about 4 hours without the stopped tries.
-The sign-off of the level was not run in full on it.
-From synthesis to the level's verdict the stage times of runs 014 and 015
-add up to 6 hours 38 minutes on this machine, over the five-hour aim, and
-the path of run 017 (slew repair and setup round) adds about an hour more:
-placement and the detailed router are the largest shares, and every
-post-route repair's route costs the router's whole-design setup again; on run 011's machine the stages to the level's verdict, without
-the hold repair, took 2 hours 24 minutes.
-CI took 15.4 minutes on commit ca83cf4 (a clean clone with an empty home, on
-an idle machine), 18.8 minutes on commit ceb9600 beside the ECO's
-sign-off with `SIGNOFF_JOBS=4`, and 29.2 minutes on commit 7adcdff on
-run 014's slower machine, beside the ECO's fault target. On commit e0f86c0 it took 26.9 minutes on a clean clone with an empty home, beside run 016's setup-round session, and 32.1 minutes on commit f0cd53a beside run 017's final stage and repair session (`SIGNOFF_JOBS=4`).
-On commit e302c31 it took 15.1 minutes on a clean clone with an empty home, beside run 018's final stage and sign-off (`SIGNOFF_JOBS=4`).
+Stage times (8 threads, 14 for the router; each run's record has its own):
+
+| Stage | Run 008 | Run 018 / 019 | Run 020 (slower machine) |
+|---|---|---|---|
+| Synthesis, floorplan, grid | | 3 min | 5 min |
+| Placement | 75 min | 27 min | 42 min (CI beside it) |
+| Tree stage | | 12 min | 13 min |
+| Global route | | 10 min | 17 min |
+| Detailed route | 46 min for one of two rounds | 41 min (router 37, 44.7 GB peak), one round, no violation left | 87 min (router 78.7, 44.6 GB peak) |
+| Threshold-only repair | | 10 min | 18 min |
+| Repair stage (slew) | | 2 h 12 min, about 40 without three `DRT-1231` stops | 2 h 14 min (session 15.5 min, first route 65, route of its 2 violations at the keep-out 54) |
+| Setup round | | about 70 min (two routes, 59) | more than 1 h 32 min (extraction 2 min, session 10, first route 79, second route not finished) |
+| Touch-up | | 32 min (route 26) | not reached |
+| Final stage with GDS and picture | | 7 to 9 min | not reached |
+| Level sign-off | 96 min | 44 min (8 jobs) | not reached |
+| Own checks, ECO, ECO sign-off, views | | beside the level's sign-off: own checks about 10 min, ECO 24, views about 10 | not reached |
+
+Against run 008 (placement 75 minutes, a first routing round of 46 with a
+second on course for 100, sign-off 96), placement on the spread floorplan
+takes 27 minutes, the router converges in one round of 41 (runs 009 and
+010) and sign-off at 8 jobs takes 44. The rest went to the post-route
+stages: the repair stage, the setup round and the touch-up each run the
+router on the whole design again
+(run 019: 32, 59 and 26 minutes), however few nets changed, so that on run
+018's and 019's machine `make signoff` takes about 5 h 15 min from
+synthesis to the level's verdict without `DRT-1231` stops, over the
+five-hour aim. Run 020's machine (a 2.0 GHz
+Xeon of the same core count) takes twice as long in the router and 1.3 to
+1.7 times as long elsewhere: about 9 h 30 min in all, longer than a working
+session (runs/020-release-rebuild.rst). One post-route stage with a single
+route in place of three is the change that this points at; it is not made.
+CI took 15.1 minutes on commit e302c31 on a clean clone with an empty home
+(beside run 018's final stage and sign-off, `SIGNOFF_JOBS=4`), 23.4 minutes
+on aafb5c0 (beside run 019's sign-offs) and 29.0 minutes on 69cbd39
+(beside run 020's synthesis and placement on the slower machine).
+
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Documents

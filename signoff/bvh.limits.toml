@@ -3,7 +3,9 @@ kit = "asap7"
 cells = 100000
 
 [limits]
-ir_drop_pct = 3
+# The block's share of the 3% static drop: the chip's grid down to the
+# block's M8 and M9 pins takes the other 1% (the drops of the levels add).
+ir_drop_pct = 2
 
 [routing]
 top_layer = "M7"

@@ -106,27 +106,31 @@ module bvh_axi_writer (
 
   // ADDRESS CHANNEL
   // A node whose second line starts a 4 KB page goes out as two single-beat bursts.
+  logic address_valid;
   logic address_done;
   logic second_address;                   // second single-beat burst still to offer
   logic offer_second;
   logic burst_push;
 
+  // Valids and ready are low from the first edge of a reset, where their registers still show
+  // their values from before.
+  assign axi_awvalid = address_valid && !rst;
   assign address_done = axi_awvalid && axi_awready;
   assign offer_second = second_address && (!axi_awvalid || address_done) && !core_rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      axi_awvalid <= 1'b0;
+      address_valid <= 1'b0;
       second_address <= 1'b0;
     end else if (take && !head_marker) begin
-      axi_awvalid <= 1'b1;
+      address_valid <= 1'b1;
       second_address <= head_split;
     end else if (offer_second) begin
-      axi_awvalid <= 1'b1;
+      address_valid <= 1'b1;
       second_address <= 1'b0;
     end else begin
       if (address_done)
-        axi_awvalid <= 1'b0;
+        address_valid <= 1'b0;
       if (core_rst)
         second_address <= 1'b0;
     end
@@ -150,30 +154,32 @@ module bvh_axi_writer (
 
   // DATA CHANNEL
   // The second beat of a split node belongs to the second burst, so it waits for that address.
+  logic data_valid;
   logic data_done;
   logic second_beat;                      // second beat still to offer
   logic offer_beat;
   logic data_clk;
   logic split;
 
+  assign axi_wvalid = data_valid && !rst;
   assign data_done = axi_wvalid && axi_wready;
   assign offer_beat = second_beat && (!axi_wvalid || data_done) && (!split || !second_address || offer_second);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      axi_wvalid <= 1'b0;
+      data_valid <= 1'b0;
       second_beat <= 1'b0;
       split <= 1'b0;
     end else if (take && !head_marker) begin
-      axi_wvalid <= 1'b1;
+      data_valid <= 1'b1;
       second_beat <= 1'b1;
       split <= head_split;
     end else if (offer_beat) begin
-      axi_wvalid <= 1'b1;
+      data_valid <= 1'b1;
       second_beat <= 1'b0;
     end else begin
       if (data_done)
-        axi_wvalid <= 1'b0;
+        data_valid <= 1'b0;
       if (core_rst && split && second_address)
         second_beat <= 1'b0;
     end
@@ -297,8 +303,12 @@ module bvh_axi_writer (
     end
   end
 
+  logic response_ready;
+
+  assign axi_bready = response_ready && !rst;
+
   always_ff @(posedge clk) begin
-    axi_bready <= !rst;
+    response_ready <= !rst;
   end
 
   // PROTOCOL CHECKS
@@ -315,9 +325,9 @@ module bvh_axi_writer (
   end
 
   always_ff @(posedge clk) begin
-    if (address_waiting)
+    if (address_waiting && !rst)
       assert (axi_awvalid && {axi_awaddr, axi_awlen} == waiting_address) else $error("AW changed before its handshake");
-    if (data_waiting)
+    if (data_waiting && !rst)
       assert (axi_wvalid && {axi_wdata, axi_wstrb, axi_wlast} == waiting_data) else $error("W changed before its handshake");
   end
 

@@ -122,6 +122,7 @@ module bvh_emitter (
 
   // CORE CONTROL
   logic enable;
+  logic core_enable;
   logic config_load;
   logic accept_enable;
   logic receiving;
@@ -139,12 +140,16 @@ module bvh_emitter (
     .synced (enable)
   );
 
+  // A ring reset disables the core at its clk copy, long before the ring clears node_base and
+  // first_index, so no act of the core samples them while they change.
+  assign core_enable = enable && ring_running_core;
+
   bvh_core_control u_core_control (
     .clk                (clk),
     .rst                (rst),
     .status_rst         (writer_rst),
     .test_mode          (test_mode),
-    .enable             (enable),
+    .enable             (core_enable),
     .config_load        (config_load),
     .accept_enable      (accept_enable),
     .receiving          (receiving),

@@ -25,6 +25,7 @@ module bvh_ingest (
   import bvh_pkg::*;
 
   // LINK HANDSHAKE AND BUFFER OWNERSHIP
+  logic       ready;
   logic       handshake;
   logic       starting;
   logic       ending;
@@ -36,6 +37,8 @@ module bvh_ingest (
   logic [1:0] released;
   logic [1:0] started;
 
+  // The register still shows its value from before at the first edge of a reset.
+  assign bn_ready = ready && !rst;
   assign handshake = bn_valid && bn_ready;
   assign starting = handshake && !receiving;
   assign ending = handshake && bn_last;
@@ -47,12 +50,12 @@ module bvh_ingest (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      bn_ready <= 1'b0;
+      ready <= 1'b0;
       receiving <= 1'b0;
       fill_buffer <= 1'b0;
       taken <= 2'b00;
     end else begin
-      bn_ready <= receiving_next || (accept_enable && !taken_next[fill_buffer_next]);
+      ready <= receiving_next || (accept_enable && !taken_next[fill_buffer_next]);
       receiving <= receiving_next;
       fill_buffer <= fill_buffer_next;
       taken <= taken_next;

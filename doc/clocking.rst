@@ -61,7 +61,8 @@ none.
    * - ring reset in the core
      - ``cfg_rst_n``
      - ``clk``
-     - the AXI writer, together with the core reset
+     - the AXI writer, together with the core reset, and the core's view of
+       ``enable``
 
 The AXI writer is cleared only while the core reset and the ``clk`` copy of the
 ring reset are asserted together.
@@ -103,7 +104,7 @@ Crossings
    * - ``node_base``, ``first_index``
      - ``cfg_clk``
      - ``clk``
-     - qualified by the ``enable`` synchronizer
+     - qualified by the core's view of ``enable``
    * - status request
      - ``cfg_clk``
      - ``clk``
@@ -121,17 +122,28 @@ Crossings
 Configuration
 ~~~~~~~~~~~~~
 
-The core reads ``node_base`` and ``first_index`` only in the cycle in which it
-acts on a rising ``enable``.
-That cycle comes at least two ``clk`` edges after the first stage of the
+The core acts on its own view of ``enable``, which is the output of the
+``enable`` synchronizer ANDed with the ``clk`` copy of the ring reset.
+It samples ``node_base`` and ``first_index`` (``config_load``) only at the
+``clk`` edge after it acts on a view of 1.
+That edge comes at least three ``clk`` edges after the first stage of the
 ``enable`` synchronizer has taken the new value.
-The ring accepts a write to these registers only while ``enable`` is 0, so they
-hold still from the update that sets ``enable`` until it falls again.
-A base or index written in the same update as ``enable`` starts across at the
-same ``cfg_clk`` edge and has those two ``clk`` periods to arrive.
+
+The registers change in two ways, and neither comes near a sample.
+
+* An update writes them only while ``enable`` is 0, so they hold still from the
+  update that sets ``enable`` until it falls again.
+  A base or index written in the same update as ``enable`` starts across at the
+  same ``cfg_clk`` edge and has those three ``clk`` periods to arrive.
+* A ring reset clears them, together with ``enable``, at the third ``cfg_clk``
+  edge after ``cfg_rst_n`` falls, more than 20 ns after the fall.
+  The ``clk`` copy of the ring reset holds the core's view of ``enable`` at 0
+  from the second ``clk`` edge after the fall, so the last sample comes at the
+  third ``clk`` edge (the fourth if the fall meets an edge of the synchronizer),
+  within 4.7 ns of the fall at 850 MHz.
 
 This is a qualified crossing with a bounded delay, not a false path.
-We bound it at one ``clk`` period, which leaves the second period as margin
+We bound it at one ``clk`` period, which leaves at least two periods as margin
 before the sampling edge.
 
 Status

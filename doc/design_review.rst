@@ -52,7 +52,8 @@ Findings
        beat, and a reset after record 136 makes record 137 a root
      - serious
      - The writer completes its bursts and takes its responses across a core
-       reset, and the ingest's count check catches a torn treelet
+       reset. Records taken after the reset start a new treelet, which the
+       treelet checks judge like any other
      - ``core_reset``
    * - R5
      - The core's copy of the configuration is either wrong after a core reset

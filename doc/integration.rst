@@ -216,7 +216,7 @@ Each block holds six 32-bit stages, 48 in the chain.
 * An update writes all eight blocks.
   To change one block, shift back the other blocks' words as a capture read
   them.
-* The configuration changes only while ``enable`` is 0.
+* An update changes the base and index only while ``enable`` is 0.
   To move a block to a new base, one update clears its ``enable``, and a second
   writes the base and index and sets ``enable`` again.
   The block starts on the new base once its earlier treelets have finished.
@@ -313,7 +313,8 @@ AXI4 use
 * The node base is 64-byte aligned, and addresses are 48 bits.
 * Neighbouring nodes share a 64-byte line and write it in separate bursts, so
   the memory must honour the strobes.
-* ``axi_bready`` is high except while both resets are asserted.
+* ``axi_bready`` is high except in the AXI writer's reset (both resets
+  asserted), over the span that ``doc/interface.rst`` gives.
 * A response other than OKAY sets ``error_response``, and the node is not sent
   again.
 

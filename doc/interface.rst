@@ -150,7 +150,8 @@ burst.
 Address and data of one burst may be offered in the same cycle, and the writer
 may offer the address of a later burst before the data of an earlier one is
 done.
-``axi_bready`` is always high except while both resets are asserted.
+``axi_bready`` is high except in the writer's reset, over the span given under
+Resets.
 A response other than OKAY (``axi_bresp`` not 00) sets ``error_response``.
 
 Configuration ring
@@ -200,7 +201,7 @@ If more than one is high, shift wins over capture and capture over update.
    * - 4
      - ``status``
      - read
-     - bits 15:0 ``treelets_done``, bit 16 ``error_treelet``, bit 17
+     - bits 15:0 ``treelets_done``, modulo 2^16, bit 16 ``error_treelet``, bit 17
        ``error_tree``, bit 18 ``error_response``, bit 31 ``busy``, others 0
    * - 5
      - ``nodes_written``
@@ -214,6 +215,8 @@ All registers reset to 0.
 across by three request and acknowledge pairs started one ``cfg_clk`` period
 apart, so a capture returns values that are no more than four ``cfg_clk``
 periods old.
+After a ring reset, a capture before the seventh rising edge of ``cfg_clk``
+after ``cfg_rst_n`` rises reads ``status`` and ``nodes_written`` as 0.
 
 Resets
 ------
@@ -239,12 +242,24 @@ Resets
      - cleared
      - cleared
 
-Each reset pin is synchronized in two stages, so the logic behind it leaves
-reset on the second rising edge of its clock after the pin rises.
-The ring takes a strobe from the third rising edge of ``cfg_clk`` after
-``cfg_rst_n`` rises.
-No port takes a transfer while the logic behind it is in reset: ``bn_ready`` is
-low, and ring strobes are ignored.
+Each reset pin passes a two-stage synchronizer in the domain that it resets.
+The logic behind a pin is in reset at every rising edge of its clock from the
+third after the pin falls to the second after it rises.
+A pin change within the setup time of an edge may count from the next edge.
+The AXI writer is behind both pins, so its reset runs from the third ``clk``
+edge after both are low to the second after either rises.
+
+No port takes a transfer while the logic behind it is in reset.
+
+* ``bn_ready`` is low at every ``clk`` edge from the third after ``rst_n`` falls
+  until the core is enabled again.
+* ``axi_awvalid`` and ``axi_wvalid`` are low at every ``clk`` edge from the third
+  after both pins are low, until the writer offers a burst of a node made after
+  the reset.
+* ``axi_bready`` is low at every ``clk`` edge from the third after both pins are
+  low to the third after either rises.
+* The ring ignores its strobes at every ``cfg_clk`` edge at which it is in reset,
+  and takes them again from the third edge after ``cfg_rst_n`` rises.
 
 Meeting requests
 ----------------
@@ -253,7 +268,10 @@ Meeting requests
   buffers, so they never conflict.
 * A FIFO write and read in one cycle: the write is done and the read waits a
   cycle.
-* A ring update while the core is sampling: the core samples only after it sees
-  ``enable`` rise, and the base and index cannot change while ``enable`` is 1.
+* A ring update or a ring reset while the core is sampling: the core samples
+  only after its view of ``enable`` rises, an update cannot change the base and
+  index while ``enable`` is 1, and a ring reset clears them long after the
+  ``clk`` copy of the ring reset has held the core's view of ``enable`` at 0.
 * A capture in the cycle that the core's status changes returns the old or the
-  new value; the next capture returns the new one.
+  new value, and every capture four ``cfg_clk`` periods or more after the change
+  returns the new one.

@@ -145,10 +145,15 @@ Treelets alternate between the buffers in stream order, and one treelet fills
 while the other drains.
 A treelet is handed to the collapse engine only after its last record has been
 written to the macro.
-A buffer is released when the collapse engine has done the last read of its
-treelet.
-``bn_ready`` is low while the buffer that the next record would go to is still
-taken, and while the core is disabled or in reset (see Configuration).
+A buffer is released once its treelet can make no more reads, that is when
+every task has done its reads and every node with internal children has passed
+the quantizer.
+A rejected treelet passes the quantizer and the assembler as an entry without a
+node, and its buffer is released when the quantizer takes that entry.
+``bn_ready`` is low while the buffer that the next treelet needs is still taken,
+and while the core is disabled or in reset.
+Within a treelet it stays high up to its ``bn_last``, also while its records are
+dropped or the core is disabled.
 
 Treelet checks
 ~~~~~~~~~~~~~~
@@ -326,7 +331,7 @@ exactly the node's 80 bytes.
 Byte j of the node goes to byte lane ``(A mod 64) + j`` of the first beat for
 ``j < 64 - (A mod 64)``, and to the following lanes of the second beat otherwise.
 When the second line starts on a 4 KB boundary the node is sent as two
-single-beat bursts (``awlen = 0``), one to each line.
+single-beat bursts (``awlen = 0``), one to each line, the first line first.
 
 Other AW fields are fixed: ``awid = 0``, ``awburst = INCR``, ``awlock = 0``,
 ``awcache = 0011`` (normal, bufferable), ``awprot = 000``, ``awqos = 0``.
@@ -345,7 +350,12 @@ Ordering and completion
   handed off.
 * A treelet is finished when the write response of its last node has arrived,
   and a rejected treelet when every earlier treelet has finished and its last
-  record has been dropped.
+  record has been dropped, and after a core reset once the writer has sent the
+  address and data of every burst owed from before it and awaits no more than
+  14 of their responses.
+  A rejected treelet finishes within 34 ``clk`` cycles of the latest of its last
+  record, the finish of the treelet before it and, after a core reset, the
+  point at which the writer meets that condition.
   The status count ``treelets_done`` counts finished treelets, so when software
   reads a count of n, every node of the first n treelets since the enable is in
   memory.
@@ -357,14 +367,19 @@ Configuration
 -------------
 
 The configuration registers live in the ring domain (see ``doc/interface.rst``).
-The core synchronizes the ring's ``enable`` bit and acts on it as follows.
+The core acts on its own view of ``enable``, which is the ring's ``enable`` bit
+synchronized to ``clk`` and held at 0 while the ``clk`` copy of the ring reset
+is asserted (see Clocks, resets and modes).
 
 * The core is enabled when it sees ``enable`` at 1 while it is disabled and
   idle (not busy).
   It then samples ``node_base`` and ``first_index``, clears ``treelets_done``,
   ``nodes_written`` and the sticky errors, and raises ``bn_ready``.
   The ring accepts a write to the base and index registers only while
-  ``enable`` is 0, so these are stable whenever the core can sample them.
+  ``enable`` is 0, and a ring reset clears them long after it has held the
+  core's view of ``enable`` at 0.
+  The core samples them at the ``clk`` edge after it acts on a view of 1, so
+  they are stable whenever it samples them.
 * When the core sees ``enable`` at 0, it finishes the treelet it is receiving
   (up to its ``bn_last``) and every treelet already received, and holds
   ``bn_ready`` low after that treelet's last record.
@@ -372,6 +387,11 @@ The core synchronizes the ring's ``enable`` bit and acts on it as follows.
   and its write responses have returned.
   Until then ``bn_ready`` stays low, so a quick disable and re-enable never sends
   an old treelet's nodes to the new base.
+
+The core acts on an enable within 5 ``clk`` cycles of the cycle in which its
+conditions hold (the ring's ``enable`` at 1 and the core out of reset, disabled
+and idle), and ``bn_ready`` rises within 2 cycles of the release of the buffer
+that it waits for.
 
 Clocks, resets and modes
 ------------------------
@@ -400,11 +420,20 @@ Reset forces every clock gate open, so that gated registers see it.
   The AXI writer is not cleared by it: the writer starts no new burst, but
   completes every burst whose address it has offered or whose data it has
   started, keeps ``axi_bready`` high and takes every outstanding response.
-  Responses to bursts from before the reset are not counted afterwards.
-  The builder shares ``rst_n``, and a treelet torn by the reset is caught by the
-  ingest's count check.
-* A ring reset alone clears the ring and its registers, so ``enable`` falls and
-  the core acts as for a disable.
+  Responses to bursts from before the reset are not counted afterwards and do
+  not set ``error_response``.
+  The core then enables itself from the ring's registers as soon as it leaves
+  reset, while responses to earlier bursts may still be owed.
+  The builder shares ``rst_n``.
+  The records of a treelet taken before the reset are discarded, and records
+  taken after it start a new treelet, which the treelet checks judge like any
+  other.
+* A ring reset alone clears the ring and its registers.
+  ``enable``, ``node_base`` and ``first_index`` clear together at the third
+  ``cfg_clk`` edge after ``cfg_rst_n`` falls.
+  A second synchronizer of ``cfg_rst_n``, in ``clk``, holds the core's view of
+  ``enable`` at 0 from the second ``clk`` edge after the pin falls, so the core
+  acts as for a disable long before the registers clear.
 * The AXI writer is cleared only while both resets are asserted together.
   Both must be asserted together at power-up.
 
@@ -432,7 +461,9 @@ four contexts.
 The sustained workload therefore uses treelets whose nodes average under 5
 children, and measures ``node_cycles`` from the first to the last node at the
 AXI port over the whole back-to-back run, divided by the nodes less one.
-A second measurement times full nodes of treelets already loaded.
+A second measurement times full nodes of treelets already loaded, from each
+treelet's second node to its last, divided by the nodes less two, because the
+root's children start only after the root node has passed the quantizer.
 
 Test plan
 ---------

@@ -144,7 +144,7 @@ driver = "BUFx8_ASAP7_75t_R"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
-reason = "each raw reset is asserted asynchronously and released through a two-stage reset synchronizer in the domain that it resets"
+reason = "each reset pin passes a two-stage synchronizer in the domain that it resets and is used there as a synchronous reset, asserted and released on that clock's edges"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -154,7 +154,7 @@ reason = "the enable level and the status request and acknowledge levels each cr
 [[crossing]]
 scheme = "qualified"
 from = ["node_base", "first_index"]
-reason = "written only while enable is 0; the core loads them on config_load, at least two clk edges after the enable synchronizer's first stage takes the new level"
+reason = "an update writes them only while enable is 0, and a ring reset clears them at its third cfg_clk edge, long after the clk copy of the ring reset has held the core's view of enable at 0 from the second clk edge after the pin falls; the core loads them on config_load, the clk edge after it acts on a view of enable at 1, at least three clk edges after the enable synchronizer's first stage takes the new level"
 
 [[crossing]]
 scheme = "qualified"

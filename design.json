@@ -15,7 +15,8 @@
             "inc": [], "data": ["tests/cases"], "seconds": 40, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=full_nodes", "+test=small", "+test=bad_treelets",
                          "+test=malformed", "+test=extremes", "+test=boundary", "+test=stalls",
-                         "+test=slverr", "+test=core_reset", "+test=ring_reset", "+test=reenable"]},
+                         "+test=slverr", "+test=core_reset,reset_edges", "+test=ring_reset,ring_reset_enable",
+                         "+test=reenable"]},
   "spec": "doc/specification.rst",
   "model": "model/bvh_model.py",
   "macros": ["fakeram7_256x256", "fakeram7_64x256"],

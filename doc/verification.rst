@@ -32,7 +32,7 @@ Testbench
    * - ``tb/bvh_tb_axi_slave.sv``
      - ``bvh_tb_axi_slave``
      - ready patterns, stalls, responses, AXI4 handshake and field checks,
-       burst collection
+       burst collection, checks and clearing in the writer's reset
    * - ``tb/bvh_tb_ring_monitor.sv``
      - ``bvh_tb_ring_monitor``
      - model of the six stages and four writable registers, ``ring_out``
@@ -81,6 +81,14 @@ walked for structure only.
 cycles after).
 After ``rst_n`` falls, a burst may start only up to the second ``clk`` edge,
 where the two-stage synchronizer puts the writer in reset.
+A reset of both domains holds the writer in reset from the third ``clk`` edge
+after both pins are low to the second edge after either rises.
+At every edge of that window ``axi_bready``, ``axi_awvalid`` and ``axi_wvalid``
+must be low, and the slave drops every burst in flight, as a fabric reset with
+the block would.
+``axi_bready`` must also be low at the third edge after the rise, and the two
+valids until a record is taken after the reset, since no node can be owed
+before then.
 ``axi_bid`` is driven with a wrong, changing ID to show that it is ignored.
 
 Status checks
@@ -119,9 +127,10 @@ Link checks
 
 ``bn_ready`` is checked in each cycle, and must be:
 
-* low from the third edge after ``rst_n`` falls to the second edge after it rises
+* low from the third edge after ``rst_n`` falls to the second edge after it rises,
+  with no record taken from that third edge
 * low before the first enable, and at treelet boundaries from 10 cycles after a
-  disable
+  disable or after ``cfg_rst_n`` falls
 * low after a re-enable until all earlier treelets are done
 * high inside a treelet, including after a disable and during a ring reset
 * high at a treelet boundary while the buffer that the next treelet takes is
@@ -131,6 +140,9 @@ Link checks
 The link offers garbage on ``bn_data`` and ``bn_last`` while ``bn_valid`` is low.
 The builder shares ``rst_n``, so on a core reset it drops the torn treelet and
 offers the next one from its first record.
+In ``reset_edges`` it first goes on offering the torn treelet for three to six
+edges after the fall, and records taken at the first two edges count as part of
+the torn treelet.
 
 Runs
 ----
@@ -139,12 +151,17 @@ Each run is one plusargs entry of the bench, named by ``+test``.
 ``+seed`` changes the random ready patterns and the chosen base and first index.
 ``+case`` picks another case folder and ``+cases`` another case root, for local
 work only.
+A run may name several tests separated by commas, which then run one after
+another on the case of the first.
+Sign-off allows twelve runs, so ``reset_edges`` follows ``core_reset`` and
+``ring_reset_enable`` follows ``ring_reset`` in one run each
+(``+test=core_reset,reset_edges`` and ``+test=ring_reset,ring_reset_enable``).
 
 .. list-table::
    :header-rows: 1
    :widths: 12 12 46 14
 
-   * - Run
+   * - Test
      - Case
      - What it covers
      - Findings
@@ -157,8 +174,11 @@ work only.
      - R1, S3
    * - ``full_nodes``
      - ``full_nodes``
-     - Treelets of full nodes, each timed from its first node to its last
-       (``FIGURE full_node_cycles``) against the same limit. Records taken one
+     - Treelets of full nodes, each timed from its second node to its last,
+       because the root's children start only once the root has passed the
+       quantizer (``FIGURE full_node_cycles``, against the same limit). The
+       spans and the nodes less two of all treelets are summed before the
+       division, so the figure is a sustained rate. Records taken one
        a cycle, with ``bn_ready`` high through treelets and across boundaries
        while a buffer is free. In the last treelet, 15 nodes end with choices
        between slots 1, 5 and 6 that the area order decides, so every context
@@ -223,6 +243,19 @@ work only.
        rises is taken, the core enables itself with no ring update, and indices
        restart at the first index.
      - R4, R5, S2
+   * - ``reset_edges``
+     - ``workload``
+     - Six resets of both domains while an address and a data beat are
+       offered and held. The pins fall and rise together or a few cycles apart,
+       in either order. ``axi_bready``, ``axi_awvalid`` and ``axi_wvalid`` low
+       at every edge of the writer's reset, and the ring written again from
+       the third ``cfg_clk`` edge after it. Then 24 core resets alone in
+       mid-treelet, at eight phases of the ``clk`` period, with a record offered
+       every cycle and ``bn_valid`` held for three to six edges after the
+       fall. Records may be taken at the first two edges, none from the third,
+       and the next treelet, offered before the reset ends, is taken and
+       written.
+     - R4
    * - ``ring_reset``
      - ``workload``
      - ``cfg_rst_n`` alone in mid-treelet. The core finishes the treelet in
@@ -231,6 +264,19 @@ work only.
        the reset are ignored and one at the third is taken, and the registers
        read 0. Shift wins over update and capture, and capture over update. A
        new enable with a new base then finishes the case.
+     - R5
+   * - ``ring_reset_enable``
+     - ``workload``
+     - A treelet T1 is written with the response of its last node held. One
+       update disables the block and a second enables it at a new base and
+       first index, so the next treelet T2 waits on the link. ``cfg_rst_n``
+       then falls, and the ring clears its registers at the third ``cfg_clk``
+       edge. T1's response is taken at every ``clk`` edge from 10 before that
+       clear to 4 after it, in two sweeps of 14 trials. T2 must be written at
+       the new base from the new index, or wait for the enable that the ring
+       writes at the third edge after the reset. A node near address 0 fails
+       the run, and so does a treelet boundary with ``bn_ready`` high 10
+       cycles after ``cfg_rst_n`` falls.
      - R5
    * - ``reenable``
      - ``workload``
@@ -245,7 +291,8 @@ power-up status and registers, the ring readback after each access, idle write
 channels once everything is done, and the final counts.
 
 The 12 runs take about 5 s together on the RTL.
-The longest is ``bad_treelets`` at about 22,000 ``clk`` cycles.
+The longest is ``ring_reset,ring_reset_enable`` at about 66,000 ``clk`` cycles,
+so ``ring_reset_enable`` raises the watchdog by 4,000 cycles for each trial.
 
 Results
 -------
@@ -263,7 +310,7 @@ All 12 runs pass on the present RTL with three contexts, at seeds 1 to 9.
      - 6.917
    * - ``full_node_cycles`` (``full_nodes``)
      - 12
-     - 10.452
+     - 9.595
 
 The bench found two faults in the first RTL, and both are fixed:
 
@@ -328,6 +375,9 @@ and on the negative side, and one near 2^24 and 2^-126.
 With these runs the mutant check catches all 30 mutants drawn over all modules
 and 19 of the 20 drawn in control logic, the same draw as in run 008 (check
 run on commit 966af42 with the new cases, 828 s at two jobs).
+With the reset runs added, on the RTL of commit 5b198a2, the count is the same
+(about 280 s at four jobs), the third snapshot channel again the one survivor, and
+coverage reaches 99.8% of lines and 99.3% of branches.
 
 Readings of the specification
 -----------------------------

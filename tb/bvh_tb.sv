@@ -7,12 +7,13 @@ module bvh_tb;
   localparam int MAX_RECORDS = 65536;
   localparam int MAX_NODES = 16384;
   localparam int MAX_TREELETS = 4096;
-  localparam int MAX_SESSIONS = 16;
+  localparam int MAX_SESSIONS = 128;
   localparam int MAX_ENTRIES = 4096;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
   localparam longint STATUS_GUARD = 8;      // cycles of clk
   localparam longint REJECT_GUARD = 64;
   localparam longint RESET_SETTLE = 4;
+  localparam longint RESET_EDGE = 2;      // cycles from the first edge that sees a reset pin low
   localparam longint WRITER_STOP = 2;     // last cycle after the rst_n edge for a new burst
   localparam longint DISABLE_GUARD = 10;
   localparam longint ENABLE_GUARD = 16;
@@ -126,13 +127,16 @@ module bvh_tb;
   logic         monitors_active = 0;
   int           ready_percent = 100;
   int           response_latency = 2;
+  logic         hold_address = 0;
   logic         hold_data = 0;
   logic         hold_response = 0;
+  longint       response_hold_from = NEVER;
   logic         freeze_mid_burst = 0;
   logic         freeze_at_split = 0;
   longint       slave_error_burst = -1;
   longint       decode_error_burst = -1;
   logic         frozen;
+  logic         writer_reset;
   logic         burst_done;
   longint       burst_number;
   logic [47:0]  burst_address;
@@ -158,14 +162,17 @@ module bvh_tb;
     .cycle                  (cycle),
     .ready_percent          (ready_percent),
     .response_latency       (response_latency),
+    .hold_address           (hold_address),
     .hold_data              (hold_data),
     .hold_response          (hold_response),
+    .response_hold_from     (response_hold_from),
     .freeze_mid_burst       (freeze_mid_burst),
     .freeze_at_split        (freeze_at_split),
     .slave_error_burst      (slave_error_burst),
     .decode_error_burst     (decode_error_burst),
     .seed                   (seed ^ 32'h5bd1_e995),
     .frozen                 (frozen),
+    .writer_reset           (writer_reset),
     .awvalid                (axi_awvalid),
     .awready                (axi_awready),
     .awid                   (axi_awid),
@@ -469,6 +476,7 @@ module bvh_tb;
   longint      entry_possible_done [MAX_ENTRIES];
   longint      entry_certain_done [MAX_ENTRIES];
   longint      entry_first_beat [MAX_ENTRIES];
+  longint      entry_second_beat [MAX_ENTRIES];
   longint      entry_last_beat [MAX_ENTRIES];
   longint      entry_settled [MAX_ENTRIES];       // timing-dependent treelet seen finished
 
@@ -573,6 +581,11 @@ module bvh_tb;
   int link_entry;
   int link_gap_percent;
   longint builder_quiet_until;
+  longint builder_hold_until;
+  int reset_hold_edges;                     // edges that the builder keeps offering a torn treelet
+  int torn_line;
+  int first_edge_takes;
+  int later_takes;
   longint records_taken;
   longint link_stalls;
 
@@ -582,7 +595,11 @@ module bvh_tb;
     offer = send_position < send_list.size() && cycle >= builder_quiet_until;
     if (offer && link_gap_percent > 0 && chance(link_gap_percent))
       offer = 0;
-    if (offer) begin
+    if (cycle < builder_hold_until) begin
+      bn_valid <= 1;
+      bn_last <= 0;
+      bn_data <= record_line[torn_line][255:0];
+    end else if (offer) begin
       line = record_line[treelet_first_record[send_list[send_position]] + link_record];
       bn_valid <= 1;
       bn_last <= line[256];
@@ -625,6 +642,7 @@ module bvh_tb;
       entry_possible_done[e] = NEVER;
       entry_certain_done[e] = NEVER;
       entry_first_beat[e] = NEVER;
+      entry_second_beat[e] = NEVER;
       entry_last_beat[e] = 0;
       entry_settled[e] = NEVER;
       if (!treelet_rejected[t] && treelet_nodes[t] > 0)
@@ -651,10 +669,13 @@ module bvh_tb;
   endtask
 
   // The builder shares rst_n, so a treelet torn by a core reset is dropped and
-  // the next one is offered from its first record.
+  // the next one is offered from its first record. It may first go on offering
+  // the torn treelet for a few edges.
   task automatic abandon_treelet();
     if (link_inside) begin
       entry_torn[link_entry] = 1;
+      torn_line = treelet_first_record[send_list[send_position]] + link_record;
+      builder_hold_until = cycle + reset_hold_edges;
       link_inside = 0;
       link_record = 0;
       send_position++;
@@ -666,6 +687,7 @@ module bvh_tb;
   longint core_reset_rise = 0;
   bit     core_reset_low = 0;
   longint enable_low_since = 0;
+  bit     disabled_by_ring_reset = 0;
   bit     link_open = 0;
   bit     enable_seen = 0;
   longint ring_reset_fall = NEVER;
@@ -694,11 +716,14 @@ module bvh_tb;
   task automatic link_edge();
     bit in_reset;
     begin
-      in_reset = core_reset_low ? cycle >= core_reset_fall + 3 : cycle <= core_reset_rise + 1;
+      in_reset = core_reset_low ? cycle >= core_reset_fall + RESET_EDGE
+                                : cycle <= core_reset_rise + 1;
 
       // bn_ready rules
       if (in_reset && bn_ready !== 1'b0)
-        fail("bn_ready high in core reset");
+        fail(core_reset_low ? $sformatf("bn_ready high at clk edge %0d after rst_n fell",
+                                        cycle - core_reset_fall + 1)
+                            : "bn_ready high in core reset");
       else if (!core_reset_low && !in_reset) begin
         if (link_inside && bn_ready !== 1'b1)
           fail("bn_ready low inside a treelet");
@@ -706,7 +731,9 @@ module bvh_tb;
           fail("bn_ready high before the core was enabled");
         if (!link_inside && enable_low_since != NEVER && cycle >= enable_low_since + DISABLE_GUARD
             && bn_ready !== 1'b0)
-          fail("bn_ready high after a disable");
+          fail(disabled_by_ring_reset ? $sformatf("bn_ready high %0d cycles after cfg_rst_n fell",
+                                                  cycle - enable_low_since)
+                                      : "bn_ready high after a disable");
         if (!link_inside && old_session_pending() && cycle >= session_created[session_count - 1] + 2
             && bn_ready !== 1'b0)
           fail("bn_ready high before the earlier treelets finished");
@@ -720,10 +747,20 @@ module bvh_tb;
         link_stalls++;
 
       // handshake
+      // A record taken at the second edge after rst_n falls belongs to the
+      // torn treelet.
       if (bn_valid && bn_ready) begin
-        if (core_reset_low && cycle >= core_reset_fall + 3)
-          fail("record taken in core reset");
-        take_record();
+        if (core_reset_low) begin
+          if (cycle >= core_reset_fall + RESET_EDGE)
+            fail($sformatf("record taken at clk edge %0d after rst_n fell",
+                           cycle - core_reset_fall + 1));
+          later_takes++;
+          torn_line++;
+        end else begin
+          if (!rst_n)
+            first_edge_takes++;
+          take_record();
+        end
       end
     end
   endtask
@@ -743,13 +780,21 @@ module bvh_tb;
         core_reset_low = 0;
         core_reset_rise = cycle;
       end
-      if (model_known && model_control[0] && enable_low_since != NEVER) begin
+      // The clk copy of the ring reset disables the core from the second edge
+      // after cfg_rst_n falls, long before the ring clears enable.
+      if (!cfg_rst_n && enable_low_since == NEVER) begin
+        enable_low_since = cycle;
+        disabled_by_ring_reset = 1;
+        session_disabled[session_count - 1] = cycle;
+      end
+      if (cfg_rst_n && model_known && model_control[0] && enable_low_since != NEVER) begin
         enable_low_since = NEVER;
         enable_seen = 1;
         open_session(1);
         link_open = 0;
       end else if (model_known && !model_control[0] && enable_low_since == NEVER) begin
         enable_low_since = cycle;
+        disabled_by_ring_reset = 0;
         session_disabled[session_count - 1] = cycle;
       end
     end
@@ -771,6 +816,9 @@ module bvh_tb;
   longint      first_node_beat = NEVER;
   longint      last_node_beat = 0;
   int          nodes_seen;
+  longint      bursts_completed;
+  longint      held_burst = NEVER;
+  longint      held_response_cycle = NEVER;
 
   function automatic logic [63:0] lanes_from(input int lane);
     return ~64'b0 << lane;
@@ -813,6 +861,7 @@ module bvh_tb;
     logic [639:0] node;
     logic [47:0] line;
     if (burst_done) begin
+      bursts_completed = burst_number + 1;
       line = burst_address;
       lane = lowest_lane(burst_strobe_first);
       s = session_of_burst(burst_offer_cycle);
@@ -936,8 +985,12 @@ module bvh_tb;
     nodes_seen++;
     if (entry_nodes_written[e] == treelet_nodes[entry_treelet[e]])
       entry_written_cycle[e] = first_beat;
-    if (first_beat < entry_first_beat[e])
+    if (first_beat < entry_first_beat[e]) begin
+      entry_second_beat[e] = entry_first_beat[e];
       entry_first_beat[e] = first_beat;
+    end else if (first_beat < entry_second_beat[e]) begin
+      entry_second_beat[e] = first_beat;
+    end
     if (last_beat > entry_last_beat[e])
       entry_last_beat[e] = last_beat;
     if (first_beat < first_node_beat)
@@ -953,6 +1006,8 @@ module bvh_tb;
     int offset;
     int e;
     if (response_done) begin
+      if (response_number == held_burst)
+        held_response_cycle = response_cycle;
       s = burst_session.exists(response_number) ? int'(burst_session[response_number]) : -1;
       if (s >= 0 && response_code != 2'b00 && session_error_response[s] == NEVER)
         session_error_response[s] = response_cycle;
@@ -991,9 +1046,23 @@ module bvh_tb;
       fail("AXI valid with every treelet done");
   endtask
 
+  // WRITER AFTER A RESET OF BOTH DOMAINS
+  // No burst can be owed until a record is taken after the reset.
+  bit writer_cleared = 0;
+
+  task automatic cleared_writer_edge();
+    if (writer_reset)
+      writer_cleared = 1;
+    if (writer_cleared && (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0))
+      fail("AXI valid after a reset of both domains, before any record was taken");
+    if (writer_cleared && bn_valid && bn_ready && !writer_reset)
+      writer_cleared = 0;
+  endtask
+
   // EDGE MONITOR
   always @(posedge clk)
     if (monitors_active) begin
+      cleared_writer_edge();
       idle_edge();
       link_edge();
       reset_and_enable_events();
@@ -1526,8 +1595,9 @@ module bvh_tb;
       fail($sformatf("%s %0.3f above %0.3f", name, value, limit));
   endtask
 
-  // Each treelet is timed from its own first node to its last, since the
-  // engine starts it only once its last record is in the buffer.
+  // Each treelet is timed from its second node to its last. The engine starts
+  // a treelet only once its last record is in the buffer, and the root's
+  // children only once the root has passed the quantizer.
   task automatic report_full_nodes();
     longint spans;
     int intervals;
@@ -1539,9 +1609,9 @@ module bvh_tb;
       for (int line = treelet_root_line[t]; line < treelet_root_line[t] + treelet_nodes[t]; line++)
         if (popcount8(node_line[line][120 +: 8]) + leaf_count(node_line[line]) != SLOTS)
           fail($sformatf("case: node line %0d is not full", line));
-      if (treelet_nodes[t] > 1) begin
-        spans += entry_last_beat[e] - entry_first_beat[e];
-        intervals += treelet_nodes[t] - 1;
+      if (treelet_nodes[t] > 2) begin
+        spans += entry_last_beat[e] - entry_second_beat[e];
+        intervals += treelet_nodes[t] - 2;
       end
     end
     $display("link stalled %0d cycles inside treelets, %0d records taken", link_stalls,
@@ -1823,6 +1893,8 @@ module bvh_tb;
     $display("ring reset after %0d treelets", resume_treelet);
     enable_with(random_base(), random_first());
     wait_done(1);
+    if (session_entries[session_count - 1] != treelet_total - resume_treelet)
+      fail("treelets after the ring reset were lost");
   endtask
 
   // A disable and an enable two ring edges apart: the stages left by the first
@@ -1865,9 +1937,348 @@ module bvh_tb;
     wait_done(1);
   endtask
 
+  // TREELET CHOICE
+  int following_treelet = 0;
+
+  function automatic int next_treelet(input int min_records);
+    int t;
+    for (int k = 0; k < treelet_total; k++) begin
+      t = following_treelet % treelet_total;
+      following_treelet++;
+      if (!treelet_rejected[t] && treelet_nodes[t] > 0 && treelet_records[t] >= min_records)
+        return t;
+    end
+    failures++;
+    $display("BENCH FAIL: case has no good treelet of %0d records", min_records);
+    return 0;
+  endfunction
+
+  task automatic wait_until_taken(input int records);
+    longint start;
+    start = cycle;
+    while (!link_inside || link_record < records) begin
+      @(posedge clk);
+      if (cycle > start + 20000) begin
+        fail("the link never reached the record wanted for the reset");
+        finish_run();
+      end
+    end
+  endtask
+
+  // RESET EDGES
+  localparam int CORE_RESETS = 24;
+  localparam int BOTH_RESETS = 6;
+
+  // A reset of both domains. The pins fall and rise together or a few cycles
+  // apart, in either order.
+  task automatic both_resets(input int k);
+    @(negedge cfg_clk);
+    #(0.7 + 1.3 * k);
+    case (k % 3)
+      0: begin
+        rst_n = 0;
+        cfg_rst_n = 0;
+      end
+      1: begin
+        rst_n = 0;
+        wait_cycles(3);
+        #(period_ns * 0.4);
+        cfg_rst_n = 0;
+      end
+      default: begin
+        cfg_rst_n = 0;
+        wait_cycles(5);
+        #(period_ns * 0.7);
+        rst_n = 0;
+      end
+    endcase
+    ring_reset_fall = cycle;
+    ring_reset_rise = NEVER;
+    repeat (5) @(posedge cfg_clk);
+    hold_address = 0;
+    hold_data = 0;
+
+    // release
+    @(negedge cfg_clk);
+    #1.3;
+    if (k % 2 == 0) begin
+      rst_n = 1;
+      wait_cycles(2 + k);
+      cfg_rst_n = 1;
+    end else begin
+      cfg_rst_n = 1;
+      wait_cycles(k);
+      #(period_ns * 0.3);
+      rst_n = 1;
+    end
+    ring_reset_rise = cycle;
+  endtask
+
+  // Every core reset comes in mid-treelet, with the builder offering a record
+  // each cycle and keeping bn_valid high for three to six edges after rst_n
+  // falls. The next treelet is offered before the reset ends.
+  task automatic run_reset_edges();
+    real phase;
+    longint start;
+    ready_percent = 90;
+    response_latency = 4;
+    link_gap_percent = 0;
+    if (enable_low_since != NEVER)
+      enable_with(random_base(), random_first());
+    wait_done(0);
+    first_edge_takes = 0;
+    later_takes = 0;
+
+    // resets of both domains, with an address and a data beat offered and held
+    for (int k = 0; k < BOTH_RESETS; k++) begin
+      send_list.push_back(next_treelet(1));
+      hold_address = 1;
+      hold_data = 1;
+      start = cycle;
+      while (axi_awvalid !== 1'b1 || axi_wvalid !== 1'b1) begin
+        @(negedge clk);
+        if (cycle > start + 20000) begin
+          fail("the writer never offered a burst for the reset");
+          finish_run();
+        end
+      end
+      both_resets(k);
+      repeat (2) @(posedge cfg_clk);
+      enable_with(random_base(), random_first());
+    end
+
+    // core resets alone
+    send_list.push_back(next_treelet(64));
+    for (int k = 0; k < CORE_RESETS; k++) begin
+      send_list.push_back(next_treelet(64));
+      wait_until_taken(2 + int'(next_random() % 40));
+      phase = (real'(k % 8) + 0.5) / 8.0;
+      #(period_ns * phase);
+      reset_hold_edges = 3 + k % 4;
+      rst_n = 0;
+      wait_cycles(4 + int'(next_random() % 5));
+      #(period_ns * phase);
+      rst_n = 1;
+    end
+    reset_hold_edges = 0;
+    $display("%0d core resets: %0d records taken at the first edge after rst_n fell, %0d later",
+             CORE_RESETS, first_edge_takes, later_takes);
+    wait_done(1);
+  endtask
+
+  // RING RESET AGAINST A PENDING ENABLE
+  localparam int EARLIEST = -10;          // clk edges of the response from the ring's clear
+  localparam int LATEST = 4;
+  localparam int SWEEPS = 2;
+
+  bit  watch_cleared;
+  int  trial_offset;                      // edge of the response, 1 the first after the clear
+
+  function automatic int bursts_of(input int s, input int offset, input int nodes);
+    logic [47:0] address;
+    int count;
+    count = 0;
+    for (int n = offset; n < offset + nodes; n++) begin
+      address = session_base[s] + 48'd80 * 48'(session_first[s] + 24'(n));
+      count += (((address & ~48'h3f) + 48'd64) & PAGE_MASK) == 0 ? 2 : 1;
+    end
+    return count;
+  endfunction
+
+  function automatic logic [47:0] high_base();
+    return random_base() | 48'h8000_0000_0000;
+  endfunction
+
+  // A node from the cleared registers lands just above address 0, and every
+  // base that a trial writes lies above 2^47.
+  always @(posedge clk)
+    if (monitors_active && watch_cleared && burst_done && burst_address < 48'h10000)
+      fail($sformatf("node written at %h from the cleared registers (response at edge %0d)",
+                     burst_address, trial_offset));
+
+  // clk rises at (m + 0.5) periods. Offset 1 is the first edge after the clear.
+  function automatic real response_edge_time(input real clear_time, input int offset);
+    real first_after;
+    first_after = $ceil((clear_time - period_ns / 2.0) / period_ns);
+    return (first_after + offset - (offset > 0 ? 1 : 0) + 0.5) * period_ns;
+  endfunction
+
+  // T1 is written with the response of its last node held. One update
+  // disables the block and a second enables it at a new base, so T2 waits on
+  // the link for T1. The ring is then reset, and T1's response is taken at
+  // the given clk edge from the ring's clear.
+  task automatic ring_reset_trial(input int offset, output bit taken);
+    int s;
+    int entries;
+    int treelet;
+    longint start;
+    longint clear_cycle;
+    real clear_time;
+    real release_time;
+    wait_done(0);
+    s = session_count - 1;
+    treelet = next_treelet(1);
+    held_burst = bursts_completed + bursts_of(s, session_node_offset[s], treelet_nodes[treelet])
+                 - 1;
+    held_response_cycle = NEVER;
+    response_hold_from = held_burst;
+    send_list.push_back(treelet);
+    start = cycle;
+    while (bursts_completed <= held_burst) begin
+      @(negedge clk);
+      if (cycle > start + 20000) begin
+        fail("the first treelet of the trial was never written");
+        finish_run();
+      end
+    end
+
+    // disable, then enable at a new base
+    configure(0, random_base(), random_first());
+    configure(1, high_base(), random_first());
+    entries = entry_total;
+    send_list.push_back(next_treelet(1));
+    wait_cycles(8);
+
+    // ring reset, cleared at the third cfg_clk edge
+    trial_offset = offset;
+    watch_cleared = 1;
+    @(negedge cfg_clk);
+    clear_time = $realtime + 25.0;
+    release_time = response_edge_time(clear_time, offset) - 0.9 * period_ns;
+    #2.9;
+    cfg_rst_n = 0;
+    ring_reset_fall = cycle;
+    ring_reset_rise = NEVER;
+
+    // The slave presents the response at the falling edge before the wanted edge.
+    fork
+      begin
+        #(release_time - $realtime);
+        response_hold_from = NEVER;
+      end
+    join_none
+    repeat (3) @(posedge cfg_clk);
+    clear_cycle = cycle;
+    while (held_response_cycle == NEVER)
+      @(negedge clk);
+    trial_offset = int'(held_response_cycle - clear_cycle);
+    if (trial_offset >= 0)
+      trial_offset++;
+    repeat (2) @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    #1.3;
+    cfg_rst_n = 1;
+    ring_reset_rise = cycle;
+    wait_cycles(40);
+
+    // T2, if taken, finishes before the new enable
+    taken = entry_total != entries;
+    start = cycle;
+    while (link_inside || !session_all_done(session_count - 1, 1, NEVER - 1)) begin
+      @(negedge clk);
+      if (cycle > start + 20000) begin
+        fail("the second treelet of the trial never finished");
+        finish_run();
+      end
+    end
+
+    // new enable at the third ring edge after the reset
+    repeat (2) @(posedge cfg_clk);
+    enable_with(high_base(), random_first());
+    wait_done(0);
+    watch_cleared = 0;
+  endtask
+
+  task automatic run_ring_reset_enable();
+    bit taken;
+    bit reached [int];
+    int written;
+    int trials;
+    ready_percent = 100;
+    response_latency = 2;
+    link_gap_percent = 0;
+    cycle_limit += SWEEPS * (LATEST - EARLIEST) * 4000;
+    if (enable_low_since != NEVER)
+      enable_with(random_base(), random_first());
+    written = 0;
+    trials = 0;
+    for (int sweep = 0; sweep < SWEEPS; sweep++)
+      for (int offset = LATEST; offset >= EARLIEST; offset--)
+        if (offset != 0) begin
+          ring_reset_trial(offset, taken);
+          trials++;
+          written += taken;
+          reached[trial_offset] = 1;
+        end
+    $display("%0d ring resets: %0d second treelets written at the new base, %0d waited",
+             trials, written, trials - written);
+    for (int offset = EARLIEST; offset <= LATEST; offset++)
+      if (offset != 0 && !reached.exists(offset))
+        fail($sformatf("no response was taken at clk edge %0d from the ring's clear", offset));
+    wait_done(1);
+  endtask
+
   // MAIN
-  initial begin
+  string test_list [$];
+
+  function automatic bit keeps_whole_case(input string name);
+    case (name)
+      "core_reset", "ring_reset", "reenable", "reset_edges", "ring_reset_enable": return 0;
+      default: return 1;
+    endcase
+  endfunction
+
+  task automatic run_test(input string name);
     logic [23:0] first;
+    case (name)
+      "workload": run_workload();
+      "full_nodes": run_workload();
+      "small", "malformed": run_case_checked(random_base(), random_first());
+      "slverr": run_slverr();
+      "bad_treelets": run_bad_treelets();
+      "extremes": begin
+        first = random_first();
+        run_case_checked(wrapping_base(first), first);
+      end
+      "boundary": begin
+        first = random_first();
+        run_case_checked(boundary_base(first, 5), first);
+      end
+      "stalls": run_stalls();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "reenable": run_reenable();
+      "reset_edges": run_reset_edges();
+      "ring_reset_enable": run_ring_reset_enable();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  task automatic report_test(input string name);
+    case (name)
+      "workload":
+        report_node_cycles("node_cycles", first_node_beat, last_node_beat, nodes_seen - 1);
+      "full_nodes": report_full_nodes();
+      "boundary": if (split_nodes < 1) fail("no node was split at a 4 KB boundary");
+      "slverr": reenable_after_errors();
+      default: ;
+    endcase
+  endtask
+
+  // Tests named together in +test, separated by commas, run one after another
+  // on the case of the first.
+  task automatic split_tests(input string names);
+    int from;
+    from = 0;
+    for (int k = 0; k <= names.len(); k++)
+      if (k == names.len() || names[k] == ",") begin
+        if (k > from)
+          test_list.push_back(names.substr(from, k - 1));
+        from = k + 1;
+      end
+  endtask
+
+  initial begin
     failures = 0;
     session_count = 0;
     entry_total = 0;
@@ -1878,6 +2289,12 @@ module bvh_tb;
     builder_quiet_until = 0;
     records_taken = 0;
     link_stalls = 0;
+    builder_hold_until = 0;
+    reset_hold_edges = 0;
+    first_edge_takes = 0;
+    later_takes = 0;
+    bursts_completed = 0;
+    watch_cleared = 0;
     half_pending = 0;
     split_nodes = 0;
     nodes_seen = 0;
@@ -1895,61 +2312,26 @@ module bvh_tb;
     if (!$value$plusargs("cycle_limit=%d", cycle_limit))
       cycle_limit = 60000;
     stale_cycles = longint'($ceil(40.0 / period_ns));
-    case (test_name)
-      "stalls", "core_reset", "ring_reset", "reenable": case_name = "workload";
+    split_tests(test_name);
+    case (test_list[0])
+      "stalls", "core_reset", "ring_reset", "reenable", "reset_edges", "ring_reset_enable":
+        case_name = "workload";
       "slverr": case_name = "small";
-      default: case_name = test_name;
+      default: case_name = test_list[0];
     endcase
     void'($value$plusargs("case=%s", case_name));
     $display("test %s on case %s, clk period %0.3f ns, seed %0d", test_name, case_name,
              period_ns, seed);
     load_case();
     power_up();
-    whole_case = 1;
-    case (test_name)
-      "workload": run_workload();
-      "full_nodes": run_workload();
-      "small", "malformed", "slverr": begin
-        if (test_name == "slverr")
-          run_slverr();
-        else
-          run_case_checked(random_base(), random_first());
-      end
-      "bad_treelets": run_bad_treelets();
-      "extremes": begin
-        first = random_first();
-        run_case_checked(wrapping_base(first), first);
-      end
-      "boundary": begin
-        first = random_first();
-        run_case_checked(boundary_base(first, 5), first);
-      end
-      "stalls": run_stalls();
-      "core_reset": begin
-        whole_case = 0;
-        run_core_reset();
-      end
-      "ring_reset": begin
-        whole_case = 0;
-        run_ring_reset();
-      end
-      "reenable": begin
-        whole_case = 0;
-        run_reenable();
-      end
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    whole_case = test_list.size() == 1;
+    foreach (test_list[k]) begin
+      whole_case &= keeps_whole_case(test_list[k]);
+      run_test(test_list[k]);
+    end
     final_checks(whole_case);
-    case (test_name)
-      "workload":
-        report_node_cycles("node_cycles", first_node_beat, last_node_beat, nodes_seen - 1);
-      "full_nodes": report_full_nodes();
-      "boundary": if (split_nodes < 1) fail("no node was split at a 4 KB boundary");
-      "slverr": reenable_after_errors();
-      "ring_reset": if (session_entries[session_count - 1] != treelet_total - resume_treelet)
-                      fail("treelets after the ring reset were lost");
-      default: ;
-    endcase
+    foreach (test_list[k])
+      report_test(test_list[k]);
     finish_run();
   end
 

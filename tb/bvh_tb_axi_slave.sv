@@ -10,14 +10,17 @@ module bvh_tb_axi_slave (
   // SETTINGS
   input  int           ready_percent,        // 100 keeps both channels ready
   input  int           response_latency,     // most cycles from burst end to response
+  input  logic         hold_address,
   input  logic         hold_data,
   input  logic         hold_response,
+  input  longint       response_hold_from,   // responses of this burst and later are held
   input  logic         freeze_mid_burst,
   input  logic         freeze_at_split,
   input  longint       slave_error_burst,    // answered with SLVERR
   input  longint       decode_error_burst,   // answered with DECERR
   input  int unsigned  seed,
   output logic         frozen,
+  output logic         writer_reset,         // at the edge before
 
   // WRITE ADDRESS
   input  logic         awvalid,
@@ -95,6 +98,10 @@ module bvh_tb_axi_slave (
   bit          data_frozen;
   bit          split_held;
   int          both_reset_cycles;
+  int          both_low_edges;
+  int          release_edges;
+  bit          in_reset;
+  bit          bready_held;
   int unsigned random_state;
   bit          seeded;
 
@@ -136,6 +143,11 @@ module bvh_tb_axi_slave (
     split_held = 0;
     frozen = 0;
     both_reset_cycles = 0;
+    both_low_edges = 0;
+    release_edges = 0;
+    writer_reset = 0;
+    in_reset = 0;
+    bready_held = 0;
     random_state = 32'h2545_f491;
     seeded = 0;
   end
@@ -158,12 +170,12 @@ module bvh_tb_axi_slave (
       awready <= 0;
       wready <= 0;
     end else begin
-      awready <= chance(ready_percent);
+      awready <= !hold_address && chance(ready_percent);
       wready <= !hold_data && chance(ready_percent);
     end
 
     if (!b_presented && response_queue.size() != 0 && !hold_response
-        && response_due[0] <= cycle) begin
+        && response_due[0] <= cycle && response_queue[0] < response_hold_from) begin
       b_presented = 1;
       b_number = response_queue[0];
       bvalid <= 1;
@@ -185,9 +197,69 @@ module bvh_tb_axi_slave (
   always @(posedge clk) begin
     burst_done <= 0;
     response_done <= 0;
-    if (active)
+    writer_reset_edge();
+    writer_reset <= in_reset;
+    if (active && in_reset) begin
+      reset_edge();
+    end else if (active) begin
+      if (bready_held && bready !== 1'b0)
+        fail($sformatf("bready high at %s", reset_edge_name()));
       monitor_edge();
+    end
   end
+
+  // The writer is in reset from the third edge after both pins are low to the
+  // second edge after either rises, and bready stays low one edge more.
+  task automatic writer_reset_edge();
+    if (!rst_n && !cfg_rst_n) begin
+      both_low_edges++;
+      release_edges = 0;
+    end else if (both_low_edges > 0) begin
+      release_edges++;
+    end
+    in_reset = both_low_edges >= 3 && release_edges <= 2;
+    bready_held = both_low_edges >= 3 && release_edges == 3;
+    if (release_edges >= 3)
+      both_low_edges = 0;
+    if (!rst_n && !cfg_rst_n)
+      both_reset_cycles = 4;
+    else if (both_reset_cycles > 0)
+      both_reset_cycles--;
+  endtask
+
+  function automatic string reset_edge_name();
+    if (release_edges == 0)
+      return $sformatf("clk edge %0d after both resets fell", both_low_edges);
+    return $sformatf("clk edge %0d after a reset rose", release_edges);
+  endfunction
+
+  // The fabric is reset with the writer, so every burst in flight is dropped.
+  task automatic reset_edge();
+    if (bready !== 1'b0)
+      fail($sformatf("bready high at %s", reset_edge_name()));
+    if (awvalid !== 1'b0 || wvalid !== 1'b0)
+      fail($sformatf("awvalid %b wvalid %b at %s", awvalid, wvalid, reset_edge_name()));
+    aw_waiting = 0;
+    w_waiting = 0;
+    b_presented = 0;
+    w_beat = 0;
+    aw_accepted = addresses_offered;
+    w_burst = addresses_offered;
+    completed = addresses_offered;
+    response_queue.delete();
+    response_due.delete();
+    table_address.delete();
+    table_length.delete();
+    table_offer_cycle.delete();
+    table_address_taken.delete();
+    table_beats.delete();
+    table_data_first.delete();
+    table_data_second.delete();
+    table_strobe_first.delete();
+    table_strobe_second.delete();
+    table_first_beat.delete();
+    table_last_beat.delete();
+  endtask
 
   task automatic monitor_edge();
 
@@ -321,10 +393,6 @@ module bvh_tb_axi_slave (
     end
 
     // bready outside a full reset
-    if (!rst_n && !cfg_rst_n)
-      both_reset_cycles = 4;
-    else if (both_reset_cycles > 0)
-      both_reset_cycles--;
     if (both_reset_cycles == 0 && bready !== 1'b1)
       fail("bready low outside a full reset");
 

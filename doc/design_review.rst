@@ -54,14 +54,14 @@ Findings
      - The writer completes its bursts and takes its responses across a core
        reset. Records taken after the reset start a new treelet, which the
        treelet checks judge like any other
-     - ``core_reset``
+     - ``core_reset``, ``reset_edges``
    * - R5
      - The core's copy of the configuration is either wrong after a core reset
        or unknown after power-up
      - serious
      - Registers kept in the ring domain and sampled when the core sees
        ``enable`` rise, which it sees again after its reset
-     - ``core_reset``, ``ring_reset``
+     - ``core_reset``, ``ring_reset``, ``ring_reset_enable``
    * - R6
      - A 201-record treelet without ``bn_last`` followed by one of 401 records
        overwrites the first root with no error

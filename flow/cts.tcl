@@ -99,12 +99,21 @@ detailed_placement
 # 20 um keep the leaf buffers within the clock slew limit. The tree ignores
 # the macros as obstructions, which brought the latest register from 497 to
 # 471 ps at SS on run 008's placement.
+# At each branch of its H-tree the builder splits the sinks with at most 60%
+# on one side by default. Our sinks crowd at the west and east edges, so in
+# run 021 leaves at the east edge, those of the AXI writer's port registers
+# among them, hung on branches up to 300 um away in the west behind
+# repeaters, and the port registers reached up to 136.7 ps after the mean at
+# SS. Splits of up to 95% keep each leaf on a near branch: 40.6 ps from the
+# mean, and every register from 318 to 414 ps against 325 to 506 (0.8 gave
+# 52.8 ps), on the same placement before the tree's repair.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
     -clk_nets {clk cfg_clk} \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable \
+    -clustering_unbalance_ratio 0.95 \
     -sink_clustering_size 16 \
     -sink_clustering_max_diameter 20 \
     -no_obstruction_aware \

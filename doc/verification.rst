@@ -102,8 +102,8 @@ capture.
 We add 8 ``clk`` cycles of margin to the older end.
 
 * ``treelets_done`` counts treelets in stream order. An accepted treelet is done
-  at the response of its last node. A rejected one is done after the treelet
-  before it and after its ``bn_last``, and we allow it 64 cycles.
+  at the response of its last node. A rejected one may be done from its
+  ``bn_last`` and must be done by its latest finish (see Latency bounds).
 * ``nodes_written`` counts nodes whose last response has arrived.
 * ``error_treelet`` may be set once a rejecting record is taken, and must be set
   64 cycles later.
@@ -118,8 +118,9 @@ We add 8 ``clk`` cycles of margin to the older end.
 
 Each time ``treelets_done`` rises, the newly finished treelets are walked at
 once, so a count that runs ahead of memory fails.
-Captures that straddle a core reset, a ring reset or the moment the core acts
-on a new enable are not judged, and the bench prints how many it skipped.
+Captures that straddle a core reset, a ring reset or a new enable up to the
+cycle by which the core must act on it are not judged, and the bench prints how
+many it skipped.
 The last capture of a run must equal the totals of the bench.
 
 Link checks
@@ -133,9 +134,11 @@ Link checks
   disable or after ``cfg_rst_n`` falls
 * low after a re-enable until all earlier treelets are done
 * high inside a treelet, including after a disable and during a ring reset
-* high at a treelet boundary while the buffer that the next treelet takes is
-  free, that is once the last node of the treelet that last used it has reached
-  the AXI port.
+* high at a treelet boundary after an enable, within the bound below
+* high at a treelet boundary from 2 cycles after the buffer that the next
+  treelet takes is known to be free, that is after the first offer of the last
+  node of the treelet that last used it, or after the latest finish of a
+  rejected one.
 
 The link offers garbage on ``bn_data`` and ``bn_last`` while ``bn_valid`` is low.
 The builder shares ``rst_n``, so on a core reset it drops the torn treelet and
@@ -143,6 +146,68 @@ offers the next one from its first record.
 In ``reset_edges`` it first goes on offering the torn treelet for three to six
 edges after the fall, and records taken at the first two edges count as part of
 the torn treelet.
+
+Latency bounds
+~~~~~~~~~~~~~~
+
+The specification bounds three latencies, and the bench dates each event by the
+``clk`` cycle whose closing edge can first take it.
+That is the cycle of a handshake, the cycle that holds the ``cfg_clk`` edge of a
+ring update, and after a core reset the cycle that ends at the third edge after
+``rst_n`` rises.
+A ring update whose ``cfg_clk`` edge meets a ``clk`` edge counts in the next
+cycle, because the synchronizer's first stage can take it only at the next edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - From
+     - To
+     - Seen at the ports
+   * - 5 cycles
+     - the latest of the update that sets ``enable``, the core leaving reset and
+       the finish of every treelet taken since the last core reset
+     - the core acts on the enable
+     - exactly, as the first ``bn_ready`` at a treelet boundary
+   * - 2 cycles
+     - the release of a buffer
+     - ``bn_ready`` at the boundary that waits for it
+     - from a later event, the first offer of the treelet's last node
+   * - 34 cycles
+     - the latest of a rejected treelet's last record, the finish of the
+       treelet before it and, after a core reset, the writer's point
+     - the rejected treelet finishes
+     - through the status, the buffer it frees and an enable that waits for it
+
+From a ring update the 5 cycles hold the two synchronizer edges, the act, the
+``bn_ready`` register and one edge that a change inside the first stage's setup
+time may lose.
+A zero-delay run never loses that edge.
+In the 12 runs at seeds 1 to 9 the RTL acts 4 cycles after an update, 5 after
+the write response of the last earlier treelet (``reenable``) and 2 after the
+core leaves reset.
+An enable is not timed when it is cleared, or its ring is reset, before its
+deadline.
+The core must also be disabled, which never binds, since the ring cannot set
+``enable`` again within a ``cfg_clk`` period of clearing it.
+
+The writer's point is the cycle in which the writer has sent the address and
+data of every burst offered up to the second edge after ``rst_n`` falls and
+awaits no more than 14 of their responses.
+A rejected treelet's latest finish then feeds the next one's, an enable that
+waits for it, and the status, which must show it 8 cycles later as for an
+accepted treelet.
+
+The release and a rejected treelet's finish are not seen at the ports, so
+these two bounds are checked from later events.
+With the RTL's release and finish probed in the 12 runs at seeds 1 to 9, every
+release came 12 cycles or more before the first offer of its treelet's last
+node, and every rejected treelet whose last record was the latest event
+finished exactly 34 cycles after it.
+The core raises ``bn_ready`` 3 cycles after such a finish, against the 5 that
+an enable allows, so the enable at the end of ``bad_treelets`` sees the
+rejected-treelet bound to within 2 cycles.
 
 Runs
 ----
@@ -198,7 +263,9 @@ Sign-off allows twelve runs, so ``reset_edges`` follows ``core_reset`` and
        short rejected one and a short good one. Writes are held while the first
        two large treelets arrive and then run at 5% ready, so each short pair is
        loaded while the large treelet before it drains, and the good one waits
-       behind the rejected one.
+       behind the rejected one. At the end a one-record rejected treelet is
+       sent alone, and the block is disabled and enabled two ring edges after
+       its last record, so the enable waits for it to finish.
      - R6, S5
    * - ``malformed``
      - ``malformed``
@@ -311,6 +378,13 @@ All 12 runs pass on the present RTL with three contexts, at seeds 1 to 9.
    * - ``full_node_cycles`` (``full_nodes``)
      - 12
      - 9.595
+   * - cycles from an enable's conditions to ``bn_ready`` (``reenable``)
+     - 5
+     - 5
+   * - cycles from a rejected treelet's last record to ``bn_ready`` after the
+       enable that waits for it (``bad_treelets``)
+     - 39
+     - 37
 
 The bench found two faults in the first RTL, and both are fixed:
 
@@ -393,9 +467,11 @@ Where the documents leave a choice, the bench takes the reading below.
   must read 0.
 * The second half of a split node need not be written when a core reset comes
   between the two bursts. Its first half then stands alone in the old session.
-* A rejected treelet counts done within 64 cycles of the later of its
-  ``bn_last`` and the completion of the treelet before it. The specification
-  gives no figure.
+* The core's act on an enable is seen as ``bn_ready`` rising at a treelet
+  boundary. The base, index and counts that it samples and clears are judged
+  through the nodes and the status.
+* ``error_treelet`` must be set 64 cycles after the rejecting record. The
+  specification gives no figure.
 * Node indices are not wrapped past 2^24 in any run. First indices lie between
   0x100000 and 0xD00000.
 
@@ -473,6 +549,10 @@ Not covered
   covers control outputs after reset.
 * A gap in ``bn_valid`` inside a treelet is offered at random in most runs, but
   no run holds the link idle for long in mid-treelet.
+* No run sends a rejected treelet after a core reset, so the writer's point
+  never decides a rejected treelet's latest finish. It was tried once outside
+  the runs, with 15 bursts owed at the reset, and the RTL took the treelet's
+  entry in the cycle after the point.
 
 Running
 -------

@@ -11,12 +11,15 @@ module bvh_tb;
   localparam int MAX_ENTRIES = 4096;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
   localparam longint STATUS_GUARD = 8;      // cycles of clk
-  localparam longint REJECT_GUARD = 64;
+  localparam longint ERROR_GUARD = 64;
   localparam longint RESET_SETTLE = 4;
   localparam longint RESET_EDGE = 2;      // cycles from the first edge that sees a reset pin low
   localparam longint WRITER_STOP = 2;     // last cycle after the rst_n edge for a new burst
   localparam longint DISABLE_GUARD = 10;
-  localparam longint ENABLE_GUARD = 16;
+  localparam longint ENABLE_LATENCY = 5;
+  localparam longint RELEASE_LATENCY = 2;
+  localparam longint REJECT_LATENCY = 34;
+  localparam longint WRITER_AWAITS = 14;  // responses owed from before a core reset
   localparam int FAILURE_LIMIT = 20;
 
   // RUN OPTIONS
@@ -43,9 +46,15 @@ module bvh_tb;
   end
 
   // The ring clock starts at an odd phase so that its edges drift across clk.
+  real cfg_rise_time = -1.0;
+
   initial begin
     #3.7;
-    forever #5.0 cfg_clk = ~cfg_clk;
+    forever begin
+      #5.0 cfg_clk = ~cfg_clk;
+      if (cfg_clk)
+        cfg_rise_time = $realtime;
+    end
   end
 
   always @(posedge clk)
@@ -440,6 +449,16 @@ module bvh_tb;
              record_total, node_total);
   endtask
 
+  // RESET AND ENABLE STATE
+  longint core_reset_fall = NEVER;
+  longint core_reset_rise = 0;
+  bit     core_reset_low = 0;
+  longint enable_low_since = 0;
+  bit     disabled_by_ring_reset = 0;
+  bit     enable_seen = 0;
+  longint ring_reset_fall = NEVER;
+  longint ring_reset_rise = NEVER;
+
   // SESSIONS
   // A session runs from an enable or a core reset up to the next one. Node
   // indices count from first_index in each session.
@@ -452,6 +471,12 @@ module bvh_tb;
   longint      session_until [MAX_SESSIONS];        // status of the next session from here
   longint      session_disabled [MAX_SESSIONS];
   longint      session_cut [MAX_SESSIONS];          // core reset
+  longint      session_enable_cycle [MAX_SESSIONS];  // cycle in which the ring's enable rose
+  longint      session_awake [MAX_SESSIONS];         // first cycle out of core reset
+  bit          session_ring_enabled [MAX_SESSIONS];
+  longint      session_acted [MAX_SESSIONS];         // bn_ready first high at a boundary
+  bit          session_act_judged [MAX_SESSIONS];
+  longint      session_owed_bursts [MAX_SESSIONS];   // bursts offered before the core reset
   int          session_entry_first [MAX_SESSIONS];
   int          session_entries [MAX_SESSIONS];
   int          session_node_offset [MAX_SESSIONS];
@@ -460,6 +485,8 @@ module bvh_tb;
   longint      session_error_response [MAX_SESSIONS];
   int          session_walked [MAX_SESSIONS];       // entries walked in order
   longint      node_done_cycle [longint];            // session and order of acknowledgement
+  longint      burst_sent_cycle [longint];           // address and every beat taken
+  longint      burst_answer_cycle [longint];
 
   int          entry_total;
   int          entry_session [MAX_ENTRIES];
@@ -471,10 +498,11 @@ module bvh_tb;
   bit          entry_torn [MAX_ENTRIES];
   int          entry_nodes_written [MAX_ENTRIES];
   int          entry_nodes_done [MAX_ENTRIES];
-  longint      entry_written_cycle [MAX_ENTRIES];
+  longint      entry_last_offer [MAX_ENTRIES];     // first offer of the last node
   longint      entry_own_done [MAX_ENTRIES];
   longint      entry_possible_done [MAX_ENTRIES];
   longint      entry_certain_done [MAX_ENTRIES];
+  longint      entry_finish [MAX_ENTRIES];        // latest finish that the specification allows
   longint      entry_first_beat [MAX_ENTRIES];
   longint      entry_second_beat [MAX_ENTRIES];
   longint      entry_last_beat [MAX_ENTRIES];
@@ -500,6 +528,12 @@ module bvh_tb;
     session_until[s] = NEVER;
     session_disabled[s] = NEVER;
     session_cut[s] = NEVER;
+    session_enable_cycle[s] = by_enable ? enable_cycle() : 0;
+    session_awake[s] = core_reset_low ? NEVER : core_reset_rise + RESET_EDGE;
+    session_ring_enabled[s] = by_enable || enable_low_since == NEVER;
+    session_acted[s] = NEVER;
+    session_act_judged[s] = 0;
+    session_owed_bursts[s] = by_enable ? 0 : NEVER;
     session_entry_first[s] = entry_total;
     session_entries[s] = 0;
     session_node_offset[s] = 0;
@@ -518,51 +552,111 @@ module bvh_tb;
     return 1;
   endfunction
 
-  function automatic longint session_last_done(input int s);
-    longint last;
-    last = 0;
-    for (int e = session_entry_first[s]; e < session_entry_first[s] + session_entries[s]; e++)
-      last = later(last, entry_certain_done[e]);
-    return last;
-  endfunction
-
   function automatic longint status_from(input int s);
     if (s == 0)
       return 0;
     if (!session_by_enable[s])
       return session_created[s] + RESET_SETTLE;
-    return later(session_created[s], session_last_done(s - 1)) + ENABLE_GUARD;
+    return act_deadline(s);
   endfunction
 
-  // Done times follow stream order. A rejected treelet finishes after the one
-  // before it and after its last record.
+  // EVENT CYCLES
+  // An event counts in the clk cycle whose closing edge can first take it.
+  // That is the cycle of a handshake, the cycle that holds the cfg_clk edge of
+  // a ring update, and after a core reset the cycle that ends at the third
+  // edge after rst_n rises.
+
+  // A ring edge that meets a clk edge reaches the synchronizer at the next one.
+  function automatic longint enable_cycle();
+    return cfg_rise_time == $realtime ? cycle + 1 : cycle;
+  endfunction
+
+  // The writer meets its condition for a rejected treelet once every burst
+  // offered before the core reset is sent and at most WRITER_AWAITS of their
+  // responses are still owed.
+  function automatic longint writer_point(input int s);
+    int r;
+    longint owed;
+    longint point;
+    r = s;
+    while (r > 0 && session_by_enable[r])
+      r--;
+    owed = session_owed_bursts[r];
+    if (r == 0 || owed == 0)
+      return 0;
+    if (owed == NEVER || !burst_sent_cycle.exists(owed - 1))
+      return NEVER;
+    point = burst_sent_cycle[owed - 1];
+    if (owed > WRITER_AWAITS) begin
+      if (!burst_answer_cycle.exists(owed - 1 - WRITER_AWAITS))
+        return NEVER;
+      point = later(point, burst_answer_cycle[owed - 1 - WRITER_AWAITS]);
+    end
+    return point;
+  endfunction
+
+  // Done times follow stream order. A rejected treelet finishes within
+  // REJECT_LATENCY of the latest of its last record, the finish of the one
+  // before it and the writer's point after a core reset. The status must show
+  // a finish STATUS_GUARD later, for both kinds of treelet.
   task automatic refresh_done(input int s);
     longint possible;
     longint certain;
+    longint finish;
+    longint writer;
     int t;
     possible = 0;
     certain = 0;
+    finish = 0;
+    writer = writer_point(s);
     for (int e = session_entry_first[s]; e < session_entry_first[s] + session_entries[s]; e++) begin
       t = entry_treelet[e];
       if (entry_torn[e]) begin
         possible = NEVER;
+        finish = NEVER;
         certain = NEVER;
       end else if (treelet_rejected[t]) begin
         possible = later(possible, entry_last_cycle[e]);
-        certain = entry_last_cycle[e] == NEVER || certain == NEVER ? NEVER
-                  : later(certain, entry_last_cycle[e]) + REJECT_GUARD;
+        finish = later(later(finish, entry_last_cycle[e]), writer);
+        finish = finish == NEVER ? NEVER : finish + REJECT_LATENCY;
+        certain = finish == NEVER ? NEVER : later(certain, finish + STATUS_GUARD);
       end else if (treelet_nodes[t] < 0) begin
         possible = later(possible, entry_own_done[e]);
+        finish = later(finish, entry_settled[e]);
         certain = entry_settled[e] == NEVER ? NEVER : later(certain, entry_settled[e]);
       end else begin
         possible = later(possible, entry_own_done[e]);
+        finish = later(finish, entry_own_done[e]);
         certain = entry_own_done[e] == NEVER ? NEVER
                   : later(certain, entry_own_done[e] + STATUS_GUARD);
       end
       entry_possible_done[e] = possible;
+      entry_finish[e] = finish;
       entry_certain_done[e] = certain;
     end
   endtask
+
+  // The core raises bn_ready within ENABLE_LATENCY of the cycle in which the
+  // ring's enable is 1 and the core is out of reset, disabled and idle. From a
+  // ring update the five cycles are the two synchronizer edges, the act, the
+  // bn_ready register and one edge that a change inside the first stage's
+  // setup time may lose, so a zero-delay run shows four. Idle waits for every
+  // treelet taken since the last core reset. Disabled never binds, because the
+  // ring cannot set enable again within a cfg_clk period of clearing it.
+  function automatic longint act_deadline(input int s);
+    longint ready;
+    ready = later(session_enable_cycle[s], session_awake[s]);
+    if (!session_ring_enabled[s] || ready == NEVER)
+      return NEVER;
+    if (session_by_enable[s])
+      for (int k = s - 1; k >= 0; k--) begin
+        for (int e = session_entry_first[k]; e < session_entry_first[k] + session_entries[k]; e++)
+          ready = later(ready, entry_finish[e]);
+        if (!session_by_enable[k])
+          break;
+      end
+    return ready == NEVER ? NEVER : ready + ENABLE_LATENCY;
+  endfunction
 
   function automatic int session_of_new_entry();
     int s;
@@ -637,10 +731,11 @@ module bvh_tb;
       entry_torn[e] = 0;
       entry_nodes_written[e] = 0;
       entry_nodes_done[e] = 0;
-      entry_written_cycle[e] = NEVER;
+      entry_last_offer[e] = NEVER;
       entry_own_done[e] = NEVER;
       entry_possible_done[e] = NEVER;
       entry_certain_done[e] = NEVER;
+      entry_finish[e] = NEVER;
       entry_first_beat[e] = NEVER;
       entry_second_beat[e] = NEVER;
       entry_last_beat[e] = 0;
@@ -683,16 +778,10 @@ module bvh_tb;
   endtask
 
   // LINK READY RULES
-  longint core_reset_fall = NEVER;
-  longint core_reset_rise = 0;
-  bit     core_reset_low = 0;
-  longint enable_low_since = 0;
-  bit     disabled_by_ring_reset = 0;
   bit     link_open = 0;
-  bit     enable_seen = 0;
-  longint ring_reset_fall = NEVER;
-  longint ring_reset_rise = NEVER;
 
+  // The release is not seen at the ports. The first offer of the treelet's
+  // last node follows it, and so does the finish of a rejected treelet.
   function automatic bit next_buffer_free();
     int s;
     int peer;
@@ -701,8 +790,8 @@ module bvh_tb;
       return 1;
     peer = session_entry_first[s] + session_entries[s] - 2;
     if (treelet_rejected[entry_treelet[peer]])
-      return entry_certain_done[peer] <= cycle;
-    return entry_written_cycle[peer] != NEVER && entry_written_cycle[peer] + 2 <= cycle;
+      return entry_finish[peer] != NEVER && entry_finish[peer] + RELEASE_LATENCY <= cycle;
+    return entry_last_offer[peer] != NEVER && entry_last_offer[peer] + RELEASE_LATENCY <= cycle;
   endfunction
 
   function automatic bit old_session_pending();
@@ -779,6 +868,7 @@ module bvh_tb;
       end else if (rst_n && core_reset_low) begin
         core_reset_low = 0;
         core_reset_rise = cycle;
+        session_awake[session_count - 1] = cycle + RESET_EDGE;
       end
       // The clk copy of the ring reset disables the core from the second edge
       // after cfg_rst_n falls, long before the ring clears enable.
@@ -809,6 +899,7 @@ module bvh_tb;
   logic [511:0] half_data;
   int          half_session;
   longint      half_first_beat;
+  longint      half_offer;
   int          split_nodes;
   longint      burst_session [longint];
   longint      burst_node_key [longint];
@@ -862,6 +953,8 @@ module bvh_tb;
     logic [47:0] line;
     if (burst_done) begin
       bursts_completed = burst_number + 1;
+      burst_sent_cycle[burst_number] = cycle - 1;
+      refresh_done(session_count - 1);
       line = burst_address;
       lane = lowest_lane(burst_strobe_first);
       s = session_of_burst(burst_offer_cycle);
@@ -893,8 +986,8 @@ module bvh_tb;
           node[8 * j +: 8] = half_lane + j < 64 ? half_data[8 * (half_lane + j) +: 8]
                                                 : burst_data_first[8 * (half_lane + j - 64) +: 8];
         split_nodes++;
-        accept_node(s, half_line + 48'(half_lane), node, burst_number, half_first_beat,
-                    burst_last_beat_cycle);
+        accept_node(s, half_line + 48'(half_lane), node, burst_number, half_offer,
+                    half_first_beat, burst_last_beat_cycle);
       end else if (lane > 48 || lane % 16 != 0 || burst_strobe_first != lanes_from(lane)) begin
         fail($sformatf("burst %0d to %h starts with strobes %h", burst_number, line,
                        burst_strobe_first));
@@ -907,6 +1000,7 @@ module bvh_tb;
         half_data = burst_data_first;
         half_session = s;
         half_first_beat = burst_first_beat_cycle;
+        half_offer = burst_offer_cycle;
       end else begin
         if (((line + 48'd64) & PAGE_MASK) == 0)
           fail($sformatf("burst to %h crosses a 4 KB boundary", line));
@@ -916,8 +1010,8 @@ module bvh_tb;
         for (int j = 0; j < NODE_BYTES; j++)
           node[8 * j +: 8] = lane + j < 64 ? burst_data_first[8 * (lane + j) +: 8]
                                            : burst_data_second[8 * (lane + j - 64) +: 8];
-        accept_node(s, line + 48'(lane), node, burst_number, burst_first_beat_cycle,
-                    burst_last_beat_cycle);
+        accept_node(s, line + 48'(lane), node, burst_number, burst_offer_cycle,
+                    burst_first_beat_cycle, burst_last_beat_cycle);
       end
     end
   endtask
@@ -941,8 +1035,8 @@ module bvh_tb;
   endfunction
 
   task automatic accept_node(input int s, input logic [47:0] address, input logic [639:0] node,
-                             input longint last_burst, input longint first_beat,
-                             input longint last_beat);
+                             input longint last_burst, input longint offer,
+                             input longint first_beat, input longint last_beat);
     logic [47:0] distance;
     logic [47:0] index;
     int offset;
@@ -984,7 +1078,7 @@ module bvh_tb;
     session_nodes_written[s]++;
     nodes_seen++;
     if (entry_nodes_written[e] == treelet_nodes[entry_treelet[e]])
-      entry_written_cycle[e] = first_beat;
+      entry_last_offer[e] = offer;
     if (first_beat < entry_first_beat[e]) begin
       entry_second_beat[e] = entry_first_beat[e];
       entry_first_beat[e] = first_beat;
@@ -1006,6 +1100,8 @@ module bvh_tb;
     int offset;
     int e;
     if (response_done) begin
+      burst_answer_cycle[response_number] = response_cycle;
+      refresh_done(session_count - 1);
       if (response_number == held_burst)
         held_response_cycle = response_cycle;
       s = burst_session.exists(response_number) ? int'(burst_session[response_number]) : -1;
@@ -1059,13 +1155,62 @@ module bvh_tb;
       writer_cleared = 0;
   endtask
 
+  // WRITER AFTER A CORE RESET
+  // Bursts are numbered in the order of their addresses, as the slave does.
+  longint addresses_seen = 0;
+  bit     address_waiting = 0;
+
+  task automatic address_edge();
+    int s;
+    s = session_count - 1;
+    if (axi_awvalid === 1'b1 && !address_waiting)
+      addresses_seen++;
+    address_waiting = axi_awvalid === 1'b1 && axi_awready !== 1'b1;
+    if (core_reset_low && cycle == core_reset_fall + WRITER_STOP
+        && session_owed_bursts[s] == NEVER)
+      session_owed_bursts[s] = addresses_seen;
+    if (writer_reset)
+      session_owed_bursts[s] = 0;
+  endtask
+
+  // ENABLE LATENCY
+  // The act is seen as the first bn_ready at a treelet boundary. It is judged
+  // only while the enable stays up to the deadline.
+  int     enables_timed = 0;
+  longint enable_worst = 0;
+
+  task automatic act_edge();
+    int s;
+    longint deadline;
+    s = session_count - 1;
+    if (session_acted[s] == NEVER && bn_ready === 1'b1 && !link_inside && !core_reset_low)
+      session_acted[s] = cycle;
+    if (session_act_judged[s])
+      return;
+    deadline = act_deadline(s);
+    if (deadline == NEVER || (session_acted[s] == NEVER && cycle < deadline))
+      return;
+    session_act_judged[s] = 1;
+    if (session_disabled[s] <= deadline)
+      return;
+    if (session_acted[s] > deadline) begin
+      fail($sformatf("the core did not act on the enable within %0d cycles of cycle %0d",
+                     ENABLE_LATENCY, deadline - ENABLE_LATENCY));
+    end else begin
+      enables_timed++;
+      enable_worst = later(enable_worst, session_acted[s] - deadline + ENABLE_LATENCY);
+    end
+  endtask
+
   // EDGE MONITOR
   always @(posedge clk)
     if (monitors_active) begin
       cleared_writer_edge();
       idle_edge();
+      act_edge();
       link_edge();
       reset_and_enable_events();
+      address_edge();
       burst_edge();
       response_edge();
     end
@@ -1165,7 +1310,7 @@ module bvh_tb;
     for (int e = session_entry_first[s]; e < session_entry_first[s] + session_entries[s]; e++) begin
       if (entry_reject_cycle[e] <= high)
         may = 1;
-      if (entry_reject_cycle[e] != NEVER && entry_reject_cycle[e] + REJECT_GUARD <= low)
+      if (entry_reject_cycle[e] != NEVER && entry_reject_cycle[e] + ERROR_GUARD <= low)
         must = 1;
     end
     check_flag("error_treelet", status[STATUS_ERROR_TREELET], must, may);
@@ -1511,6 +1656,8 @@ module bvh_tb;
     end
     $display("checked %0d nodes, %0d split at 4 KB, %0d status captures (%0d in transition)",
              nodes_seen, split_nodes, status_checks, status_skips);
+    $display("%0d enables acted on, the latest %0d cycles after their conditions held",
+             enables_timed, enable_worst);
   endtask
 
   function automatic bit has_timing_dependent(input int s);
@@ -1734,6 +1881,60 @@ module bvh_tb;
     if (ring_words[STAGE_STATUS] != 0 || ring_words[STAGE_NODES_WRITTEN] != 0)
       fail($sformatf("status %h and nodes_written %0d after a new enable",
                      ring_words[STAGE_STATUS], ring_words[STAGE_NODES_WRITTEN]));
+  endtask
+
+  // A short rejected treelet, then a disable and an enable two ring edges
+  // apart, with the stages loaded beforehand. The enable reaches the core
+  // before the treelet can have finished, so bn_ready shows when it did.
+  task automatic reenable_after_rejected();
+    logic [47:0] base;
+    logic [23:0] first;
+    logic [31:0] words [6];
+    int t;
+    int taken;
+    int s;
+    longint start;
+    t = 0;
+    while (t < treelet_total && !(treelet_rejected[t] && treelet_records[t] <= 2))
+      t++;
+    if (t == treelet_total) begin
+      fail("case has no short rejected treelet");
+      return;
+    end
+
+    // stages of the disable
+    base = random_base();
+    first = random_first();
+    words[STAGE_CONTROL] = {base[31:6], 6'b10_1010};
+    words[STAGE_BASE_LOW] = {16'(next_random()), base[47:32]};
+    words[STAGE_BASE_HIGH] = {8'(next_random()), first};
+    words[STAGE_FIRST_INDEX] = next_random();
+    words[STAGE_STATUS] = next_random();
+    words[STAGE_NODES_WRITTEN] = next_random();
+    for (int k = 5; k >= 0; k--)
+      ring_step(1, 0, 0, words[k]);
+    ring_idle();
+
+    // treelet, disable, enable
+    taken = entry_total;
+    send_list.push_back(t);
+    while (entry_total == taken || link_inside)
+      @(negedge clk);
+    ring_step(0, 0, 1, next_random());
+    ring_step(1, 0, 0, 32'h8000_0001);
+    ring_step(0, 0, 1, next_random());
+    ring_idle();
+    s = session_count - 1;
+    start = cycle;
+    while (!session_act_judged[s] && cycle < start + 200)
+      @(negedge clk);
+    if (!session_act_judged[s] || session_acted[s] == NEVER
+        || session_enable_cycle[s] >= entry_finish[taken])
+      fail("the enable after the rejected treelet was not timed against its finish");
+    else
+      $display("enable after a rejected treelet: bn_ready %0d cycles after its last record",
+               session_acted[s] - entry_last_cycle[taken]);
+    read_status();
   endtask
 
   task automatic wait_frozen();
@@ -2261,6 +2462,7 @@ module bvh_tb;
       "full_nodes": report_full_nodes();
       "boundary": if (split_nodes < 1) fail("no node was split at a 4 KB boundary");
       "slverr": reenable_after_errors();
+      "bad_treelets": reenable_after_rejected();
       default: ;
     endcase
   endtask

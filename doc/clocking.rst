@@ -301,8 +301,18 @@ registers that drive the macro's inputs.
 The node-buffer macros find such a leaf within 4 ps, the FIFO macros only
 within 58 to 61 ps.
 
+At each branch of its H-tree the builder splits the sinks between the two
+sides. By default neither side may take more than 60% of them, and since our
+sinks crowd at the west and east edges, whole clusters of leaves were sent
+across the core to even out the split. The AXI writer's registers at the east
+edge then hung on level-5 buffers up to 300 um away in the west, behind
+repeaters that ``-repair_clock_nets`` put on those wires, and were the
+latest port registers of every tree up to run 020. The builder now allows
+splits of up to 95% (``-clustering_unbalance_ratio 0.95``), which keeps each
+leaf on a near branch.
+
 Figures after the tree and its repair on placement parasitics (CTS), and on
-the global route (GRT), in runs 010 and 011; run 009 gave the same:
+the global route (GRT), in run 021:
 
 .. list-table::
    :header-rows: 1
@@ -313,40 +323,24 @@ the global route (GRT), in runs 010 and 011; run 009 gave the same:
      - GRT
    * - Mean register arrival of ``clk`` at SS / FF
      - 400 ps at SS
-     - 368.5 ps / 234.2 ps
-     - 359.1 ps / 223.0 ps
+     - 371.4 ps / 235.2 ps
+     - 363.2 ps / 225.3 ps
    * - Port registers of ``clk``, furthest from the mean, SS / FF
      - 58.8 ps
-     - 86.4 ps / 69.2 ps
-     - 76.1 ps / 56.9 ps
+     - 40.0 ps / 23.1 ps
+     - 42.2 ps / 25.9 ps
    * - Port registers of ``cfg_clk``, furthest from the mean, SS / FF
      - 58.8 ps
-     - 4.6 ps / 2.7 ps
-     - 4.4 ps / 2.7 ps
-   * - Hold buffers inserted after the tree
+     - 4.2 ps / 3.0 ps
+     - 3.6 ps / 2.3 ps
+   * - Hold at FF, WNS
      -
-     - 1,096
-     -
+     - +3.0 ps
+     - -0.8 ps
 
-The mean insertion delay now meets its budget.
-The port registers of ``clk`` do not.
-Their arrivals span 358 to 455 ps at SS, and 119 of the 877 lie more than
-58.8 ps after the mean, nearly all AXI writer registers in the south-east
-corner of the core.
-They hang on the deepest paths of the register tree.
-``-repair_clock_nets`` put buffers on five long wires, three of them between
-branch points and the leaf buffers of these registers (60 to 160 um), and two
-of those leaf buffers also carry the FIFO macros' clock pins over 30 to 50 um
-of wire.
-On the final layout (run 011) the latest register, ``axi_awaddr_reg[33]``,
-sits behind the level-5 buffer ``clkbuf_5_17_0_clk_regs``, whose only load is
-the wire buffer ``wire11756``; that drives nine leaf buffers over 96 um of
-wire southward, and the branch from the level-5 output to the register takes
-about 103 ps against about 45 ps on a typical branch.
-The clock slew miss at TT lies in the same corner, where
-``clkbuf_5_23_0_clk_regs`` drives 14 loads over 127 um.
-The tree options tried against this are listed in runs 009 and 010, the
-next changes in run 011, and the miss stands in ``signoff/pending``.
+With the default split, on the same placement, the tree stage read the port
+registers of ``clk`` 149.6 ps from the mean at SS and hold at FF -30.4 ps
+(runs/021-reset-mend.rst).
 
 A repair of the routed tree was tried once (run 012): the leaf buffers of the
 late port registers, and the drivers of sinks with slow clock edges, were
@@ -361,13 +355,6 @@ and the buffer may be legalized to a new place; the tree's routed balance
 does not survive that.
 The step stays in ``flow/repair.tcl`` behind ``REPAIR_CLOCK=1`` and is off
 by default.
-
-The delivered layout (run 015) has the routed tree of runs 011 and 014:
-the post-route hold repair adds hold buffers on data nets only and routes
-again one clock net, the gated leaf of the register whose pin it frees
-before its route (``flow/repair_access_pins.txt``), so the latest port register reads 73.5 ps after
-the mean at SS and 60.9 ps at TT in sign-off (69 and 4 of 904 over
-58.8 ps), and the clock slew at TT 91.7 ps on the same 11 pins.
 
 A threshold swap of the tree's buffers changes no wire, since the three
 flavours of a cell share one layout. The setup round on the repaired routes

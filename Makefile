@@ -4,7 +4,7 @@ NUM_THREADS ?= 4
 # at 12, 40.3 GB at 8), so it takes the machine's cores with nothing beside it.
 ROUTE_THREADS ?= 14
 # The database that the final stage reads: see FINAL DATABASE below.
-POST_ROUTE_REPAIR ?= slew
+POST_ROUTE_REPAIR ?= slew-vt
 PYTHON ?= python3
 SDC ?= constraints/bvh.sdc
 
@@ -205,7 +205,7 @@ REPAIR_INPUT := $(REPAIR_VT_DIR)/repair_vt.odb
 REPAIR_STEPS := hold
 REPAIR_KEEP_NETS := $(ROUTE_DIR)/route_drc.rpt
 REPAIR_CLEARANCE :=
-else ifeq ($(POST_ROUTE_REPAIR),slew)
+else ifneq ($(filter slew slew-vt,$(POST_ROUTE_REPAIR)),)
 REPAIR_INPUT := $(REPAIR_VT_DIR)/repair_vt.odb
 REPAIR_STEPS := slew setup hold
 REPAIR_KEEP_NETS := $(ROUTE_DIR)/route_drc.rpt
@@ -356,12 +356,37 @@ $(REPAIR_VT_DIR)/repair_vt.odb: $(REPAIR_VT_DIR)/inputs.sha256 $(LIB_DIR)/unpack
 	    || { tail -20 $(REPAIR_VT_DIR)/repair_vt.log; exit 1; }
 	@cat $(REPAIR_VT_DIR)/summary.txt
 
+# THRESHOLD-ONLY REPAIR ON THE REPAIRED ROUTES
+# With POST_ROUTE_REPAIR=slew-vt the final stage reads the repair stage's
+# routed database after a second threshold-only repair on its extraction
+# (flow/extract.tcl, then flow/repair_vt.tcl): setup, slew and hold by
+# threshold swaps, with no cell moved and no wire routed again, in place of
+# the setup round and the touch-up, which each route the design again.
+REPAIR_VT_LAST_DIR := $(BUILD)/repair_vt_last
+
+.PHONY: repair-vt-last
+repair-vt-last: $(REPAIR_VT_LAST_DIR)/repair_vt.odb
+
+$(REPAIR_VT_LAST_DIR)/inputs.sha256: $(REPAIR_DIR)/repair.odb FORCE
+	$(call stamp,flow/extract.tcl flow/repair_vt.tcl eco/session.tcl eco/figures.tcl eco/swap.tcl $(SDC) $<)
+
+$(REPAIR_VT_LAST_DIR)/repair_vt.odb: $(REPAIR_VT_LAST_DIR)/inputs.sha256 $(LIB_DIR)/unpacked
+	STAGE_DIR=$(REPAIR_VT_LAST_DIR) DATABASE=$(REPAIR_DIR)/repair.odb EXTRACT_SESSION=1 \
+	    $(OPENROAD) flow/extract.tcl > $(REPAIR_VT_LAST_DIR)/extract.log 2>&1 \
+	    || { tail -20 $(REPAIR_VT_LAST_DIR)/extract.log; exit 1; }
+	STAGE_DIR=$(REPAIR_VT_LAST_DIR) DATABASE=$(REPAIR_VT_LAST_DIR)/extracted.odb SPEF=$(REPAIR_VT_LAST_DIR)/extracted.spef \
+	    SDC=$(SDC) $(OPENROAD) flow/repair_vt.tcl > $(REPAIR_VT_LAST_DIR)/repair_vt.log 2>&1 \
+	    || { tail -20 $(REPAIR_VT_LAST_DIR)/repair_vt.log; exit 1; }
+	@cat $(REPAIR_VT_LAST_DIR)/summary.txt
+
 # FINAL DATABASE, EXTRACTION AND GDS
 # The GDS takes each standard cell's layout from the kit. The SRAMs have no
 # layout and stay empty cells, which sign-off reads as black boxes. KLayout
 # finds the LEFs from the DEF's real folder, so both paths are resolved.
-# The final stage reads by default (POST_ROUTE_REPAIR=slew, set at the top)
-# the touch-up's database, made on the setup round's (run 019);
+# The final stage reads by default (POST_ROUTE_REPAIR=slew-vt, set at the
+# top) the second threshold-only repair's database, made on the repair
+# stage's routes (run 021). POST_ROUTE_REPAIR=slew reads the touch-up's
+# database, made on the setup round's (run 019, commit aafb5c0);
 # POST_ROUTE_REPAIR=setup reads the setup round's own (runs 017 and 018). With POST_ROUTE_REPAIR=hold it reads
 # the repair stage's database made by its hold step alone on the
 # threshold-only repair's database: in run 015 that added 63 hold buffers and
@@ -375,6 +400,8 @@ $(REPAIR_VT_DIR)/repair_vt.odb: $(REPAIR_VT_DIR)/inputs.sha256 $(LIB_DIR)/unpack
 # clock buffer changes, to -180.7 ps in run 012.
 ifeq ($(POST_ROUTE_REPAIR),slew)
 FINAL_INPUT := $(TOUCHUP_DIR)/repair.odb
+else ifeq ($(POST_ROUTE_REPAIR),slew-vt)
+FINAL_INPUT := $(REPAIR_VT_LAST_DIR)/repair_vt.odb
 else ifeq ($(POST_ROUTE_REPAIR),setup)
 FINAL_INPUT := $(REPAIR_SETUP_DIR)/repair.odb
 else ifneq ($(filter 1 hold,$(POST_ROUTE_REPAIR)),)

@@ -4,7 +4,7 @@ NUM_THREADS ?= 4
 # at 12, 40.3 GB at 8), so it takes the machine's cores with nothing beside it.
 ROUTE_THREADS ?= 14
 # The database that the final stage reads: see FINAL DATABASE below.
-POST_ROUTE_REPAIR ?= slew-vt
+POST_ROUTE_REPAIR ?= slew
 PYTHON ?= python3
 SDC ?= constraints/bvh.sdc
 
@@ -361,7 +361,11 @@ $(REPAIR_VT_DIR)/repair_vt.odb: $(REPAIR_VT_DIR)/inputs.sha256 $(LIB_DIR)/unpack
 # routed database after a second threshold-only repair on its extraction
 # (flow/extract.tcl, then flow/repair_vt.tcl): setup, slew and hold by
 # threshold swaps, with no cell moved and no wire routed again, in place of
-# the setup round and the touch-up, which each route the design again.
+# the setup round and the touch-up, which each route the design again. In
+# run 021 the repair stage's routes took setup at SS to -194.2 ps (346
+# endpoints), since its slew buffers were sized on nets without wires, and
+# the swaps brought it back to -60.3 ps (105 endpoints) with 331 cells to
+# SLVT; that is what the setup round's sizing on routed wires is for.
 REPAIR_VT_LAST_DIR := $(BUILD)/repair_vt_last
 
 .PHONY: repair-vt-last
@@ -383,10 +387,9 @@ $(REPAIR_VT_LAST_DIR)/repair_vt.odb: $(REPAIR_VT_LAST_DIR)/inputs.sha256 $(LIB_D
 # The GDS takes each standard cell's layout from the kit. The SRAMs have no
 # layout and stay empty cells, which sign-off reads as black boxes. KLayout
 # finds the LEFs from the DEF's real folder, so both paths are resolved.
-# The final stage reads by default (POST_ROUTE_REPAIR=slew-vt, set at the
-# top) the second threshold-only repair's database, made on the repair
-# stage's routes (run 021). POST_ROUTE_REPAIR=slew reads the touch-up's
-# database, made on the setup round's (run 019, commit aafb5c0);
+# The final stage reads by default (POST_ROUTE_REPAIR=slew, set at the top)
+# the touch-up's database, made on the setup round's (run 019);
+# POST_ROUTE_REPAIR=slew-vt reads the second threshold-only repair's (run 021);
 # POST_ROUTE_REPAIR=setup reads the setup round's own (runs 017 and 018). With POST_ROUTE_REPAIR=hold it reads
 # the repair stage's database made by its hold step alone on the
 # threshold-only repair's database: in run 015 that added 63 hold buffers and

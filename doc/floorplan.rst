@@ -52,9 +52,10 @@ Planned size
 ~~~~~~~~~~~~
 
 The requirements estimated about 50,000 placed cells.
-The frozen RTL (f5f0e4b) synthesizes at ``CONTEXTS`` = 3, the bottom of the
-accepted range of 3 to 5, to 94,007 standard cells and the seven macros
-(run 008).
+The RTL synthesizes at ``CONTEXTS`` = 3, the bottom of the accepted range of
+3 to 5, to 94,007 standard cells and the seven macros (commit f5f0e4b,
+run 008); the reset mend of commit 5b198a2 gives 93,871 in Yosys's count
+(run 021).
 This is the planned size, 1.9 times the estimate.
 The placed design of run 008 holds 104,339 cells after the clock tree and
 hold repair, taps, fill and macros aside.

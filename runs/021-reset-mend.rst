@@ -129,3 +129,115 @@ Stages
    * - Global route: ``clk`` port registers from the mean, SS / FF
      - 70.0 ps at SS
      - 42.2 / 25.9 ps
+   * - Detailed route: violations at the end; time
+     - 0; 41 minutes
+     - 2 (M4 and M6 spacing at the keep-out's west and east edges); 52 minutes
+   * - Route stage: setup at SS; hold at FF; pins over the slew limit
+     - 
+     - -84.1 ps (287 endpoints); -2.1 ps (9 endpoints); 1,104
+   * - Threshold-only repair: swaps L to SL, R to L, R to SL
+     - 618, 59, 13
+     - 688, 81, 11
+   * - Threshold-only repair: setup at SS; hold at FF; pins over the slew limit
+     - +0.8 ps; -1.4 ps; 1,062
+     - +2.6 ps; -2.1 ps (9 endpoints); 951
+   * - Repair stage: slew violations; buffers; hold buffers
+     - 527; 791 on 521 nets; 66
+     - 452; 703 on 451 nets; 38
+   * - Repair stage: route tries; violations left
+     - one (its pins listed beforehand); 2 at the keep-out, then routed again
+     - a ``DRT-1231`` stop at ``u_ingest.u_surface_area.payload_stage[12][9]/SE``
+       after 30 minutes, a second try of 41 minutes leaving 4 violations at
+       the keep-out, and their route of 31 minutes leaving 4
+   * - Setup at SS on the repair stage's extraction
+     - -44.2 ps (setup round's session, run 020)
+     - -194.2 ps (346 endpoints, TNS -31.5 ns)
+   * - Second threshold-only repair: setup at SS; hold at FF; slew pins
+     - not run
+     - -60.3 ps (105 endpoints); -0.0 ps; 33 (331 cells L to SL, SLVT 1.2%)
+   * - Final stage: ``clk`` port registers from the mean, SS / FF
+     - 48.5 / 47.5 ps (run 018)
+     - 36.9 / 23.4 ps
+
+The post-route chain
+--------------------
+
+The repair stage's own session read setup at SS -3.1 ps on its estimate,
+but its 703 slew buffers were sized on nets without wires, and on the
+extraction of its routes setup at SS was -194.2 ps. In runs 017 to 019 the
+setup round resized those cells on the routed wires and routed them again,
+and the touch-up mended what was left, each with a route of the whole
+design. At 04:00, with the repair stage's last route still running, the
+chain through the touch-up would have ended after 06:00 and the sign-offs
+after 07:00, past the working session. The final stage was therefore given
+a second threshold-only repair on the repair stage's routes
+(``make repair-vt-last``, ``POST_ROUTE_REPAIR=slew-vt``, commit 8d3168c),
+which routes nothing again. It took setup at SS from -194.2 ps to
+-60.3 ps in four rounds of swaps (213, 26, 30 and 33 cells; a fifth was
+taken back) and then stopped gaining, so the setup round's sizing on
+routed wires is still needed. The default went back to the touch-up
+(commit c4e18d7).
+
+A session with the TT libraries on the repair stage's extraction
+(``flow/clock_slew_tt.tcl``) read the worst register clock pin at
+65.37 ps at TT, on 3 pins of one net; the touch-up grows such drivers.
+The four router violations are M4 and M6 wire ends 0.061 to 0.069 um from
+the keep-out's obstruction at its west (x 125.808 um) and east
+(x 149.808 um) edges, on cells placed against the keep-out, as in runs
+018 to 020; the touch-up moves such cells 1 um away.
+
+Sign-off
+--------
+
+The level's sign-off ran on the final database from 04:31
+(``signoff run signoff/bvh.toml -j 10``), in the clone and without
+``--release``: the ``make signoff`` of this run passed ``--release
+--record`` together, and the command refuses that combination
+(``SIGNOFF ERROR: CI and releases compare figures with the record; write
+it in a run of your own``), so neither configuration was judged there.
+Its lines:
+
+::
+
+    PASS  bench        16 of 16 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 33 pins over; worst _086645_/B 0.6878 ns (at most 0.32)
+    FAIL  slack        33 of 36 items passed
+            fail setup/func/SS: -0.060292 ns (at least 0), u_engine.u_node_buffer.g_read[1].data[415]/QN
+                 to u_engine.u_collapse.context_parent[542]/D; 105 of 54589 endpoints miss, by 2.264 ns in all
+            fail hold/func/FF: -3.8e-05 ns (at least 0); 1 of 54579 endpoints miss
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 65.372 ps (at most 60), nb_wr_index[7]/CLK; 3 of 24965 pins over
+    PASS  ir           2 of 2 items passed
+
+Static IR drop at the workload's activity: VDD 5.81 mV (0.83%), VSS
+5.25 mV (0.75%), against the locked 2%. The port registers of both clocks
+pass at SS, TT and FF. The misses stand in ``signoff/pending``.
+
+The project's own checks on the final layout passed: scan shift through
+all 16 chains (``SCAN PASS 16 chains, 3414 cycles``), the four-state reset
+simulation, the floorplan (54.37% at the floorplan, keep-out clear), the
+Vt mix (SLVT 1.2%) and the clock arrival (36.9 ps from the mean at SS).
+The leakage ECO passed (``ECO PASS``: standard cells 47.93 to 26.97 uW at
+FF, RVT 31.4% to 85.6%), and the views and their check passed at SS and
+FF. The ECO's sign-off was started by hand after the level's and had not
+finished when the working session ended.
+
+What this run leaves
+--------------------
+
+- The RTL mend, its tests and the tree's split of up to 95% are in; the
+  tree now meets the port-register budget with room (36.9 ps at SS on the
+  final layout, 48.7 ps in run 019).
+- The post-route chain that closed run 019 (setup round and touch-up) has
+  not run on this RTL. ``make signoff`` builds it by default again; on this
+  machine it would need about seven hours from an empty build folder.
+- The keep-out violations come back in every run since 018 because cells
+  are placed against the keep-out's edge; a placement halo around it would
+  remove their cause, and was not tried.

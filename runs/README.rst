@@ -230,3 +230,17 @@ the stage says otherwise.
      - 0
      - 0 router violations after the route stage
      - as runs 018 and 019
+   * - 021-reset-mend
+     - 5b198a2, 2f17ef7, 8d3168c
+     - rebuilt from synthesis with the reset mend; tree with splits of up
+       to 95% (port registers 40.0 ps from the mean at the tree stage,
+       149.6 ps with the default); route, threshold-only repair, repair
+       stage (one ``DRT-1231`` stop, 4 violations at the keep-out left);
+       a second threshold-only repair in place of the setup round and the
+       touch-up; final database; level sign-off
+     - -0.0603 (final stage)
+     - -2.264
+     - -0.0000 at FF (final stage)
+     - 0
+     - 4 router violations at the keep-out
+     - 17,164 cells, 15,840 macros

@@ -215,6 +215,17 @@ Its lines:
     FAIL  clocks       14 of 16 items passed
             fail slew/func/TT: 65.372 ps (at most 60), nb_wr_index[7]/CLK; 3 of 24965 pins over
     PASS  ir           2 of 2 items passed
+    FAIL  routing      5 of 7 items passed
+            fail rules/Metal_Spacing/M4: 2 ... _074638_ and obstruction: ...
+            fail rules/Metal_Spacing/M6: 2 ... clknet_6_18_0_clk and obstruction: ...
+    PASS  goals        4 of 4 items passed
+    FAIL  record       17 of 20 items passed
+            fail bench_full_node_cycles: 9.595, recorded as 10.452 (within 0.209)
+            fail full_node_rate_excess_cycles: -2.405, recorded as -1.548 (within 0.031)
+            fail setup_slack_ns: -0.060292, recorded as 0.007842 (within 0.0235)
+    SIGNOFF FAIL bvh (not signed off): 23 passed; failed: routing, slack, clocks, electrical, record
+
+The run took 44 minutes at 10 jobs; power at TT 87.16 mW.
 
 Static IR drop at the workload's activity: VDD 5.81 mV (0.83%), VSS
 5.25 mV (0.75%), against the locked 2%. The port registers of both clocks

@@ -74,9 +74,11 @@ before the reset mend), which passed the level's sign-off; figures marked
   budget; the project's own checks (scan shift through all 16 chains, the
   four-state reset simulation, the floorplan, the Vt mix and the clock
   arrival); the leakage ECO and the views' check.
-- Open on run 021, each in `signoff/pending`: setup at SS (-60.3 ps) and
-  hold at FF (-0.038 ps on one endpoint), slew on 33 pins, clock-pin slew
-  at TT on one net (65.4 ps), and 4 router violations at the keep-out.
+- Open on run 021, each in `signoff/pending` (`SIGNOFF FAIL`, 23 checks
+  passing): setup at SS (-60.3 ps) and hold at FF (-0.038 ps on one
+  endpoint), slew on 33 pins, clock-pin slew at TT on one net (65.4 ps),
+  4 router violations at the keep-out, and the record, whose full-node
+  figure changed with its definition.
   These are the misses that the setup round and the touch-up mended on
   run 019's layout; they did not run on run 021 (runs/021-reset-mend.rst).
 - Not run on run 021: the ECO's sign-off, and `signoff run --release` on
@@ -143,7 +145,7 @@ Stage times (8 threads, 12 in run 021, 14 for the router; each run's record has 
 | Setup round | | about 70 min (two routes, 59) | more than 1 h 32 min (extraction 2 min, session 10, first route 79, second route not finished) | not run |
 | Touch-up | | 32 min (route 26) | not reached | not run |
 | Final stage with GDS and picture | | 7 to 9 min | not reached | second threshold-only repair 10 min, final stage 5 min |
-| Level sign-off | 96 min | 44 min (8 jobs) | not reached | 35 min (10 jobs, without `--release`, beside the own checks, ECO and views) |
+| Level sign-off | 96 min | 44 min (8 jobs) | not reached | 44 min (10 jobs, without `--release`, beside the own checks, ECO and views) |
 | Own checks, ECO, ECO sign-off, views | | beside the level's sign-off: own checks about 10 min, ECO 24, views about 10 | not reached | own checks 6 min, ECO 17, views and their check 7; the ECO's sign-off refused (see above) |
 
 Against run 008 (placement 75 minutes, a first routing round of 46 with a

@@ -205,7 +205,7 @@ REPAIR_INPUT := $(REPAIR_VT_DIR)/repair_vt.odb
 REPAIR_STEPS := hold
 REPAIR_KEEP_NETS := $(ROUTE_DIR)/route_drc.rpt
 REPAIR_CLEARANCE :=
-else ifneq ($(filter slew slew-vt,$(POST_ROUTE_REPAIR)),)
+else ifneq ($(filter slew slew-vt slew-vt-touchup,$(POST_ROUTE_REPAIR)),)
 REPAIR_INPUT := $(REPAIR_VT_DIR)/repair_vt.odb
 REPAIR_STEPS := slew setup hold
 REPAIR_KEEP_NETS := $(ROUTE_DIR)/route_drc.rpt
@@ -307,23 +307,31 @@ TOUCHUP_DIR := $(BUILD)/touchup
 TOUCHUP_CLOCK_LIMIT ?= 59.0
 TOUCHUP_CLOCK_TARGET ?= 57.5
 TOUCHUP_KEEPOUT_CLEARANCE ?= 1.0
+ifeq ($(POST_ROUTE_REPAIR),slew-vt-touchup)
+TOUCHUP_INPUT := $(REPAIR_VT_LAST_DIR)/repair_vt.odb
+TOUCHUP_VIOLATIONS := $(REPAIR_DIR)/route_drc.rpt
+else
+TOUCHUP_INPUT := $(REPAIR_SETUP_DIR)/repair.odb
+TOUCHUP_VIOLATIONS := $(REPAIR_SETUP_DIR)/route_drc.rpt
+endif
 TOUCHUP_ROUTE_RUN = STAGE_DIR=$(TOUCHUP_DIR) NUM_THREADS=$(ROUTE_THREADS) GUIDES=$(TOUCHUP_DIR)/repair.guide \
     DATABASE=$(TOUCHUP_DIR)/$(1) REROUTE=$(2) OUTPUT=$(3) DRC_REPORT=$(4) FILL=$(5) \
-    ACCESS_PINS=$(TOUCHUP_DIR)/access_pins.txt $(OPENROAD) flow/repair_route.tcl > $(TOUCHUP_DIR)/$(6).log 2>&1
+    ACCESS_PINS=$(TOUCHUP_DIR)/access_pins.txt KEEP_NETS=$(TOUCHUP_VIOLATIONS) OBSTRUCTION_CLEARANCE=$(OBSTRUCTION_CLEARANCE) \
+    $(OPENROAD) flow/repair_route.tcl > $(TOUCHUP_DIR)/$(6).log 2>&1
 
 .PHONY: touchup
 touchup: $(TOUCHUP_DIR)/repair.odb
 
-$(TOUCHUP_DIR)/inputs.sha256: $(REPAIR_SETUP_DIR)/repair.odb FORCE
+$(TOUCHUP_DIR)/inputs.sha256: $(TOUCHUP_INPUT) FORCE
 	@mkdir -p $(TOUCHUP_DIR)
 	@echo "TOUCHUP_CLOCK_LIMIT=$(TOUCHUP_CLOCK_LIMIT) TOUCHUP_CLOCK_TARGET=$(TOUCHUP_CLOCK_TARGET) TOUCHUP_KEEPOUT_CLEARANCE=$(TOUCHUP_KEEPOUT_CLEARANCE)" \
 	    > $(TOUCHUP_DIR)/mode.new
 	@if cmp -s $(TOUCHUP_DIR)/mode.new $(TOUCHUP_DIR)/mode.txt; then rm $(TOUCHUP_DIR)/mode.new; else mv $(TOUCHUP_DIR)/mode.new $(TOUCHUP_DIR)/mode.txt; fi
 	$(call stamp,$(TOUCHUP_DIR)/mode.txt flow/extract.tcl flow/clock_slew_tt.tcl flow/clock_slew.tcl flow/touchup.tcl \
-	    flow/repair_route.tcl flow/corners.tcl flow/reports.tcl $(SDC) $< $(REPAIR_SETUP_DIR)/route_drc.rpt)
+	    flow/repair_route.tcl flow/corners.tcl flow/reports.tcl $(SDC) $< $(TOUCHUP_VIOLATIONS))
 
 $(TOUCHUP_DIR)/repair.odb: $(TOUCHUP_DIR)/inputs.sha256 $(LIB_DIR)/unpacked
-	STAGE_DIR=$(TOUCHUP_DIR) DATABASE=$(REPAIR_SETUP_DIR)/repair.odb EXTRACT_SESSION=1 \
+	STAGE_DIR=$(TOUCHUP_DIR) DATABASE=$(TOUCHUP_INPUT) EXTRACT_SESSION=1 \
 	    $(OPENROAD) flow/extract.tcl > $(TOUCHUP_DIR)/extract.log 2>&1 \
 	    || { tail -20 $(TOUCHUP_DIR)/extract.log; exit 1; }
 	STAGE_DIR=$(TOUCHUP_DIR) DATABASE=$(TOUCHUP_DIR)/extracted.odb SPEF=$(TOUCHUP_DIR)/extracted.spef SDC=$(SDC) \
@@ -332,7 +340,7 @@ $(TOUCHUP_DIR)/repair.odb: $(TOUCHUP_DIR)/inputs.sha256 $(LIB_DIR)/unpacked
 	@grep "clock pin slew at TT" $(TOUCHUP_DIR)/clock_slew_tt.log
 	STAGE_DIR=$(TOUCHUP_DIR) DATABASE=$(TOUCHUP_DIR)/extracted.odb SPEF=$(TOUCHUP_DIR)/extracted.spef SDC=$(SDC) \
 	    NUM_THREADS=$(ROUTE_THREADS) CLOCK_SLEW_TT=$(TOUCHUP_DIR)/clock_slew_tt.txt CLOCK_SLEW_TARGET=$(TOUCHUP_CLOCK_TARGET) \
-	    VIOLATIONS=$(REPAIR_SETUP_DIR)/route_drc.rpt KEEPOUT_CLEARANCE=$(TOUCHUP_KEEPOUT_CLEARANCE) \
+	    VIOLATIONS=$(TOUCHUP_VIOLATIONS) KEEPOUT_CLEARANCE=$(TOUCHUP_KEEPOUT_CLEARANCE) \
 	    $(OPENROAD) flow/touchup.tcl > $(TOUCHUP_DIR)/touchup.log 2>&1 \
 	    || { tail -20 $(TOUCHUP_DIR)/touchup.log; exit 1; }
 	@cat $(TOUCHUP_DIR)/timing_summary_before.txt $(TOUCHUP_DIR)/timing_summary_placed.txt
@@ -401,7 +409,7 @@ $(REPAIR_VT_LAST_DIR)/repair_vt.odb: $(REPAIR_VT_LAST_DIR)/inputs.sha256 $(LIB_D
 # route stage's, and POST_ROUTE_REPAIR=1 the full repair stage's, whose route
 # of the whole design took setup at SS to -150.8 ps in run 011 and, after
 # clock buffer changes, to -180.7 ps in run 012.
-ifeq ($(POST_ROUTE_REPAIR),slew)
+ifneq ($(filter slew slew-vt-touchup,$(POST_ROUTE_REPAIR)),)
 FINAL_INPUT := $(TOUCHUP_DIR)/repair.odb
 else ifeq ($(POST_ROUTE_REPAIR),slew-vt)
 FINAL_INPUT := $(REPAIR_VT_LAST_DIR)/repair_vt.odb

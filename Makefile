@@ -21,6 +21,7 @@ GRT_DIR := $(BUILD)/grt
 ROUTE_DIR := $(BUILD)/route
 REPAIR_DIR := $(BUILD)/repair
 REPAIR_VT_DIR := $(BUILD)/repair_vt
+REPAIR_VT_LAST_DIR := $(BUILD)/repair_vt_last
 FINAL_DIR := $(BUILD)/final
 TOP := bvh_emitter
 
@@ -374,7 +375,6 @@ $(REPAIR_VT_DIR)/repair_vt.odb: $(REPAIR_VT_DIR)/inputs.sha256 $(LIB_DIR)/unpack
 # endpoints), since its slew buffers were sized on nets without wires, and
 # the swaps brought it back to -60.3 ps (105 endpoints) with 331 cells to
 # SLVT; that is what the setup round's sizing on routed wires is for.
-REPAIR_VT_LAST_DIR := $(BUILD)/repair_vt_last
 
 .PHONY: repair-vt-last
 repair-vt-last: $(REPAIR_VT_LAST_DIR)/repair_vt.odb

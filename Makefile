@@ -294,16 +294,22 @@ $(REPAIR_SETUP_DIR)/repair.odb: $(REPAIR_SETUP_DIR)/inputs.sha256
 	    || { tail -20 $(REPAIR_SETUP_DIR)/repair_route_violations.log; exit 1; }
 	@tail -3 $(REPAIR_SETUP_DIR)/route_drc.rpt
 
-# TOUCH-UP ON THE SETUP ROUND'S ROUTES
-# The last misses of the setup round's routed database, mended by ECO
-# (flow/touchup.tcl) on its extraction: the drivers of clock nets whose
-# register pins reach TOUCHUP_CLOCK_LIMIT ps of slew at TT (read by
-# flow/clock_slew_tt.tcl in a session of its own) grow until those pins would
-# read TOUCHUP_CLOCK_TARGET ps; nets with a pin over the slew limit are
-# routed again; setup and hold are repaired as in the setup round; and the
-# cells of the setup round's router violations that stand within
+# TOUCH-UP ON THE ROUTED DATABASE
+# The last misses of a routed database, mended by ECO (flow/touchup.tcl) on
+# its extraction: the drivers of clock nets whose register pins reach
+# TOUCHUP_CLOCK_LIMIT ps of slew at TT (read by flow/clock_slew_tt.tcl in a
+# session of its own) grow until those pins would read TOUCHUP_CLOCK_TARGET
+# ps, and a net whose driver cannot grow so far is split; nets with a pin
+# over the slew limit get larger drivers and, if still slow, a buffer
+# halfway, and are routed again; setup and hold are repaired as in the setup
+# round; and the cells of the input's router violations that stand within
 # TOUCHUP_KEEPOUT_CLEARANCE um of the keep-out move out of that band. The
-# nets that changed are then routed as in the setup round.
+# nets that changed are then routed as in the setup round, with a clearance
+# obstruction beside each of those violations in the first route session.
+# With POST_ROUTE_REPAIR=slew the input is the setup round's database (run
+# 019); with POST_ROUTE_REPAIR=slew-vt-touchup it is the second
+# threshold-only repair's, and the repair stage's router violations are the
+# ones moved away from (run 022), so the setup round does not run.
 TOUCHUP_DIR := $(BUILD)/touchup
 TOUCHUP_CLOCK_LIMIT ?= 59.0
 TOUCHUP_CLOCK_TARGET ?= 57.5
@@ -397,6 +403,8 @@ $(REPAIR_VT_LAST_DIR)/repair_vt.odb: $(REPAIR_VT_LAST_DIR)/inputs.sha256 $(LIB_D
 # finds the LEFs from the DEF's real folder, so both paths are resolved.
 # The final stage reads by default (POST_ROUTE_REPAIR=slew, set at the top)
 # the touch-up's database, made on the setup round's (run 019);
+# POST_ROUTE_REPAIR=slew-vt-touchup reads the touch-up's database made on the
+# second threshold-only repair's (run 022);
 # POST_ROUTE_REPAIR=slew-vt reads the second threshold-only repair's (run 021);
 # POST_ROUTE_REPAIR=setup reads the setup round's own (runs 017 and 018). With POST_ROUTE_REPAIR=hold it reads
 # the repair stage's database made by its hold step alone on the

@@ -65,10 +65,86 @@ global_route -start_incremental
 # net's driver grows in its own flavour until that pin is under the scaled
 # figure at SS. A larger buffer changes its footprint, so the leaf net and
 # the branch net above it are routed again; hold is repaired after this.
+# A net whose driver is already the largest buffer, or still over the target
+# once grown, is split: its register and clock-gate pins at or over 95% of
+# the target move to a copy of its driver, placed at their centre and fed by
+# the driver's input net. In run 022 clknet_leaf_364_clk_regs, a BUFx24
+# leaf with both node-buffer macros of one pair (25 fF each) and 16
+# registers, read 65.37 ps at TT on nb_wr_index[7], at the end of the wire
+# towards the west macro. Both nets and the branch net above them are routed
+# again.
+proc clock_slew_split {sinks name target} {
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    set driver_term [$net getFirstOutput]
+    if {$driver_term eq "NULL"} {
+        error "clock net $name has no driver"
+    }
+    set driver [$driver_term getInst]
+    set master [$driver getMaster]
+    set input_net ""
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input_net [$iterm getNet]
+        }
+    }
+    if {$input_net eq "" || $input_net eq "NULL"} {
+        error "the driver [$driver getName] of clock net $name has no input net"
+    }
+    set moving {}
+    set kept {}
+    set sum_x 0
+    set sum_y 0
+    foreach pin [dict get $sinks $name] {
+        if {[get_property $pin slew_max] >= 0.95 * $target} {
+            lappend moving $pin
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        } else {
+            lappend kept $pin
+        }
+    }
+    if {[llength $moving] == 0 || [llength $kept] == 0} {
+        error "clock net $name: no split leaves pins on both nets ([llength $moving] at or over\
+            [format %.2f [expr {0.95 * $target}]] ps, [llength $kept] under)"
+    }
+    set count [llength $moving]
+    set copy_name [$driver getName]_split
+    set copy [odb::dbInst_create $block $master $copy_name]
+    if {$copy eq "NULL"} {
+        error "no copy $copy_name of [$driver getName]"
+    }
+    $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $copy setOrient [$driver getOrient]
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block ${name}_split]
+    $copy_net setSigType CLOCK
+    foreach iterm [$copy getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $input_net
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $copy_net
+        }
+    }
+    foreach pin $moving {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    dict set sinks $name $kept
+    dict set sinks [$copy_net getName] $moving
+    dict set ::reroute_nets $name 1
+    puts [format "clock net %s split: %d pins at or over %.2f ps at SS moved to %s (%s) on %s, %d pins stay" \
+        $name $count [expr {0.95 * $target}] $copy_name [$master getName] [$copy_net getName] [llength $kept]]
+    return $sinks
+}
+
 set clock_target_tt $::env(CLOCK_SLEW_TARGET)
 set sinks [clock_slew_sinks]
 set channel [open $::env(CLOCK_SLEW_TT)]
 set clock_grown 0
+set clock_split 0
 while {[gets $channel line] >= 0} {
     if {[string match "#*" $line] || [string trim $line] eq ""} {
         continue
@@ -85,12 +161,14 @@ while {[gets $channel line] >= 0} {
         $name $slew_tt $slew_ss $target_ss $clock_target_tt]
     set grown [clock_slew_grow $sinks $name $target_ss]
     if {$grown == 0 || [clock_slew_worst $sinks $name] >= $target_ss} {
-        error "clock net $name: its driver cannot grow to [format %.2f $target_ss] ps at SS"
+        set sinks [clock_slew_split $sinks $name $target_ss]
+        incr clock_split
+    } else {
+        incr clock_grown
     }
-    incr clock_grown
 }
 close $channel
-puts "clock-pin slew: $clock_grown drivers grown"
+puts "clock-pin slew: $clock_grown drivers grown, $clock_split nets split"
 
 # DATA SLEW
 # Every net with a pin over the slew limit at SS on the extraction is routed

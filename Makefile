@@ -358,6 +358,57 @@ $(TOUCHUP_DIR)/repair.odb: $(TOUCHUP_DIR)/inputs.sha256 $(LIB_DIR)/unpacked
 	    || { tail -20 $(TOUCHUP_DIR)/repair_route_violations.log; exit 1; }
 	@tail -3 $(TOUCHUP_DIR)/route_drc.rpt
 
+# LAST TOUCH-UP
+# The touch-up once more, on the touch-up's own routed database, for the
+# misses that its route left (flow/touchup.tcl with the touch-up's router
+# violations), and a strip of TOUCHUP_LAST_STRIP um on each such violation's
+# layer along the whole nearest edge of the keep-out's obstruction, for the
+# first route session alone (flow/keepout_strips.tcl): in run 022 the
+# touch-up's route had put the M4 end of a via 0.061 um from the keep-out's
+# west edge, 0.6 um from the repair stage's violation of the same net.
+TOUCHUP_LAST_DIR := $(BUILD)/touchup_last
+TOUCHUP_LAST_STRIP ?= 0.1
+TOUCHUP_LAST_ROUTE_RUN = STAGE_DIR=$(TOUCHUP_LAST_DIR) NUM_THREADS=$(ROUTE_THREADS) GUIDES=$(TOUCHUP_LAST_DIR)/repair.guide \
+    DATABASE=$(TOUCHUP_LAST_DIR)/$(1) REROUTE=$(2) OUTPUT=$(3) DRC_REPORT=$(4) FILL=$(5) \
+    ACCESS_PINS=$(TOUCHUP_LAST_DIR)/access_pins.txt $(OPENROAD) flow/repair_route.tcl > $(TOUCHUP_LAST_DIR)/$(6).log 2>&1
+TOUCHUP_LAST_STRIPS = STAGE_DIR=$(TOUCHUP_LAST_DIR) DATABASE=$(TOUCHUP_LAST_DIR)/$(1) ACTION=$(2) STRIPS=$(TOUCHUP_LAST_DIR)/strips.txt \
+    VIOLATIONS=$(TOUCHUP_DIR)/route_drc.rpt STRIP_WIDTH=$(TOUCHUP_LAST_STRIP) \
+    $(OPENROAD) flow/keepout_strips.tcl > $(TOUCHUP_LAST_DIR)/strips_$(2).log 2>&1 || { tail -20 $(TOUCHUP_LAST_DIR)/strips_$(2).log; exit 1; }
+
+.PHONY: touchup-last
+touchup-last: $(TOUCHUP_LAST_DIR)/repair.odb
+
+$(TOUCHUP_LAST_DIR)/inputs.sha256: $(TOUCHUP_DIR)/repair.odb FORCE
+	@mkdir -p $(TOUCHUP_LAST_DIR)
+	@echo "TOUCHUP_CLOCK_LIMIT=$(TOUCHUP_CLOCK_LIMIT) TOUCHUP_CLOCK_TARGET=$(TOUCHUP_CLOCK_TARGET) TOUCHUP_KEEPOUT_CLEARANCE=$(TOUCHUP_KEEPOUT_CLEARANCE) TOUCHUP_LAST_STRIP=$(TOUCHUP_LAST_STRIP)" \
+	    > $(TOUCHUP_LAST_DIR)/mode.new
+	@if cmp -s $(TOUCHUP_LAST_DIR)/mode.new $(TOUCHUP_LAST_DIR)/mode.txt; then rm $(TOUCHUP_LAST_DIR)/mode.new; else mv $(TOUCHUP_LAST_DIR)/mode.new $(TOUCHUP_LAST_DIR)/mode.txt; fi
+	$(call stamp,$(TOUCHUP_LAST_DIR)/mode.txt flow/extract.tcl flow/clock_slew_tt.tcl flow/clock_slew.tcl flow/touchup.tcl \
+	    flow/keepout_strips.tcl flow/repair_route.tcl flow/corners.tcl flow/reports.tcl $(SDC) $< $(TOUCHUP_DIR)/route_drc.rpt)
+
+$(TOUCHUP_LAST_DIR)/repair.odb: $(TOUCHUP_LAST_DIR)/inputs.sha256 $(LIB_DIR)/unpacked
+	STAGE_DIR=$(TOUCHUP_LAST_DIR) DATABASE=$(TOUCHUP_DIR)/repair.odb EXTRACT_SESSION=1 \
+	    $(OPENROAD) flow/extract.tcl > $(TOUCHUP_LAST_DIR)/extract.log 2>&1 \
+	    || { tail -20 $(TOUCHUP_LAST_DIR)/extract.log; exit 1; }
+	STAGE_DIR=$(TOUCHUP_LAST_DIR) DATABASE=$(TOUCHUP_LAST_DIR)/extracted.odb SPEF=$(TOUCHUP_LAST_DIR)/extracted.spef SDC=$(SDC) \
+	    LIMIT=$(TOUCHUP_CLOCK_LIMIT) $(OPENROAD) flow/clock_slew_tt.tcl > $(TOUCHUP_LAST_DIR)/clock_slew_tt.log 2>&1 \
+	    || { tail -20 $(TOUCHUP_LAST_DIR)/clock_slew_tt.log; exit 1; }
+	@grep "clock pin slew at TT" $(TOUCHUP_LAST_DIR)/clock_slew_tt.log
+	STAGE_DIR=$(TOUCHUP_LAST_DIR) DATABASE=$(TOUCHUP_LAST_DIR)/extracted.odb SPEF=$(TOUCHUP_LAST_DIR)/extracted.spef SDC=$(SDC) \
+	    NUM_THREADS=$(ROUTE_THREADS) CLOCK_SLEW_TT=$(TOUCHUP_LAST_DIR)/clock_slew_tt.txt CLOCK_SLEW_TARGET=$(TOUCHUP_CLOCK_TARGET) \
+	    VIOLATIONS=$(TOUCHUP_DIR)/route_drc.rpt KEEPOUT_CLEARANCE=$(TOUCHUP_KEEPOUT_CLEARANCE) \
+	    $(OPENROAD) flow/touchup.tcl > $(TOUCHUP_LAST_DIR)/touchup.log 2>&1 \
+	    || { tail -20 $(TOUCHUP_LAST_DIR)/touchup.log; exit 1; }
+	@cat $(TOUCHUP_LAST_DIR)/timing_summary_before.txt $(TOUCHUP_LAST_DIR)/timing_summary_placed.txt
+	$(call TOUCHUP_LAST_STRIPS,repair_placed.odb,add)
+	: > $(TOUCHUP_LAST_DIR)/access_pins.txt
+	$(call ROUTE_TRIES,TOUCHUP_LAST_ROUTE_RUN,$(TOUCHUP_LAST_DIR),changed)
+	@tail -3 $(TOUCHUP_LAST_DIR)/route_drc_first.rpt
+	$(call TOUCHUP_LAST_STRIPS,repair_routed.odb,remove)
+	$(call TOUCHUP_LAST_ROUTE_RUN,repair_routed.odb,$(TOUCHUP_LAST_DIR)/route_drc_first.rpt,repair.odb,route_drc.rpt,1,repair_route_violations) \
+	    || { tail -20 $(TOUCHUP_LAST_DIR)/repair_route_violations.log; exit 1; }
+	@tail -3 $(TOUCHUP_LAST_DIR)/route_drc.rpt
+
 # THRESHOLD-ONLY POST-ROUTE REPAIR
 # Setup, slew and hold on the routed database by threshold swaps alone
 # (flow/repair_vt.tcl, with the ECO's procedures in eco/swap.tcl): no cell
@@ -403,8 +454,8 @@ $(REPAIR_VT_LAST_DIR)/repair_vt.odb: $(REPAIR_VT_LAST_DIR)/inputs.sha256 $(LIB_D
 # finds the LEFs from the DEF's real folder, so both paths are resolved.
 # The final stage reads by default (POST_ROUTE_REPAIR=slew, set at the top)
 # the touch-up's database, made on the setup round's (run 019);
-# POST_ROUTE_REPAIR=slew-vt-touchup reads the touch-up's database made on the
-# second threshold-only repair's (run 022);
+# POST_ROUTE_REPAIR=slew-vt-touchup reads the last touch-up's database, made
+# on the touch-up's, made on the second threshold-only repair's (run 022);
 # POST_ROUTE_REPAIR=slew-vt reads the second threshold-only repair's (run 021);
 # POST_ROUTE_REPAIR=setup reads the setup round's own (runs 017 and 018). With POST_ROUTE_REPAIR=hold it reads
 # the repair stage's database made by its hold step alone on the
@@ -417,7 +468,9 @@ $(REPAIR_VT_LAST_DIR)/repair_vt.odb: $(REPAIR_VT_LAST_DIR)/inputs.sha256 $(LIB_D
 # route stage's, and POST_ROUTE_REPAIR=1 the full repair stage's, whose route
 # of the whole design took setup at SS to -150.8 ps in run 011 and, after
 # clock buffer changes, to -180.7 ps in run 012.
-ifneq ($(filter slew slew-vt-touchup,$(POST_ROUTE_REPAIR)),)
+ifeq ($(POST_ROUTE_REPAIR),slew-vt-touchup)
+FINAL_INPUT := $(TOUCHUP_LAST_DIR)/repair.odb
+else ifeq ($(POST_ROUTE_REPAIR),slew)
 FINAL_INPUT := $(TOUCHUP_DIR)/repair.odb
 else ifeq ($(POST_ROUTE_REPAIR),slew-vt)
 FINAL_INPUT := $(REPAIR_VT_LAST_DIR)/repair_vt.odb

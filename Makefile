@@ -362,10 +362,12 @@ $(TOUCHUP_DIR)/repair.odb: $(TOUCHUP_DIR)/inputs.sha256 $(LIB_DIR)/unpacked
 # The touch-up once more, on the touch-up's own routed database, for the
 # misses that its route left (flow/touchup.tcl with the touch-up's router
 # violations), and a strip of TOUCHUP_LAST_STRIP um on each such violation's
-# layer along the whole nearest edge of the keep-out's obstruction, for the
-# first route session alone (flow/keepout_strips.tcl): in run 022 the
-# touch-up's route had put the M4 end of a via 0.061 um from the keep-out's
-# west edge, 0.6 um from the repair stage's violation of the same net.
+# layer and the routing layers next to it (M4 to M7) along the whole nearest
+# edge of the keep-out's obstruction, for both route sessions
+# (flow/keepout_strips.tcl): in run 022 the touch-up's route had put the M4
+# end of a via 0.061 um from the keep-out's west edge, 0.6 um from the
+# repair stage's violation of the same net, and with a strip on M4 alone the
+# next route put the M6 end of the via up from the same M5 track there.
 TOUCHUP_LAST_DIR := $(BUILD)/touchup_last
 TOUCHUP_LAST_STRIP ?= 0.1
 TOUCHUP_LAST_ROUTE_RUN = STAGE_DIR=$(TOUCHUP_LAST_DIR) NUM_THREADS=$(ROUTE_THREADS) GUIDES=$(TOUCHUP_LAST_DIR)/repair.guide \
@@ -404,10 +406,11 @@ $(TOUCHUP_LAST_DIR)/repair.odb: $(TOUCHUP_LAST_DIR)/inputs.sha256 $(LIB_DIR)/unp
 	: > $(TOUCHUP_LAST_DIR)/access_pins.txt
 	$(call ROUTE_TRIES,TOUCHUP_LAST_ROUTE_RUN,$(TOUCHUP_LAST_DIR),changed)
 	@tail -3 $(TOUCHUP_LAST_DIR)/route_drc_first.rpt
-	$(call TOUCHUP_LAST_STRIPS,repair_routed.odb,remove)
-	$(call TOUCHUP_LAST_ROUTE_RUN,repair_routed.odb,$(TOUCHUP_LAST_DIR)/route_drc_first.rpt,repair.odb,route_drc.rpt,1,repair_route_violations) \
+	$(call TOUCHUP_LAST_ROUTE_RUN,repair_routed.odb,$(TOUCHUP_LAST_DIR)/route_drc_first.rpt,repair_strips.odb,route_drc.rpt,1,repair_route_violations) \
 	    || { tail -20 $(TOUCHUP_LAST_DIR)/repair_route_violations.log; exit 1; }
 	@tail -3 $(TOUCHUP_LAST_DIR)/route_drc.rpt
+	$(call TOUCHUP_LAST_STRIPS,repair_strips.odb,remove)
+	mv $(TOUCHUP_LAST_DIR)/repair_strips.odb $@
 
 # THRESHOLD-ONLY POST-ROUTE REPAIR
 # Setup, slew and hold on the routed database by threshold swaps alone

@@ -4,10 +4,13 @@
 # routed net17455 round the keep-out's south-west corner and up the last M5
 # track before its west edge, and the M4 end of the via down to its pin stood
 # 0.061 um from the obstruction, 0.6 um south of where the repair stage's
-# violation of the same net had been. For each violation of VIOLATIONS
+# violation of the same net had been; with a strip on M4 alone, the next
+# route of that net put the M6 end of the via up from the same M5 track
+# there. For each violation of VIOLATIONS
 # against an obstruction, ACTION=add puts a strip STRIP_WIDTH um wide on the
-# violation's layer along the whole nearest edge of that obstruction, so
-# that no shape of that layer can end beside the edge; the strips are listed
+# violation's layer and the routing layers next to it, from M4 to M7, along
+# the whole nearest edge of that obstruction, so that no shape of those
+# layers can end beside the edge; the strips are listed
 # in STRIPS, one a line (layer and box in database units). ACTION=remove
 # takes exactly those strips out again after the route. DATABASE is read and
 # written in place.
@@ -79,9 +82,21 @@ if {$::env(ACTION) eq "add"} {
             S {set strip [list $layer_name $ox0 [expr {$oy0 - $width}] $ox1 $oy0]}
             N {set strip [list $layer_name $ox0 $oy1 $ox1 [expr {$oy1 + $width}]]}
         }
-        if {$strip ni $strips} {
-            lappend strips $strip
-            puts "strip on $layer_name along the $edge edge of the obstruction at ($ox0 $oy0 $ox1 $oy1): [lrange $strip 1 end]"
+        # The same strip on the routing layers just above and below, from M4
+        # up: a wire of such a layer along the edge puts the end of its via
+        # to the violation's layer there (run 022: the last M5 track before
+        # the edge, with an M4 and then an M6 end at 0.061 um).
+        set level [[$tech findLayer $layer_name] getRoutingLevel]
+        foreach next [list [expr {$level - 1}] $level [expr {$level + 1}]] {
+            if {$next < 4 || $next > 7} {
+                continue
+            }
+            set layer [$tech findRoutingLayer $next]
+            set next_strip [lreplace $strip 0 0 [$layer getName]]
+            if {$next_strip ni $strips} {
+                lappend strips $next_strip
+                puts "strip on [$layer getName] along the $edge edge of the obstruction at ($ox0 $oy0 $ox1 $oy1): [lrange $strip 1 end]"
+            }
         }
     }
     close $channel

@@ -4,7 +4,7 @@ NUM_THREADS ?= 4
 # at 12, 40.3 GB at 8), so it takes the machine's cores with nothing beside it.
 ROUTE_THREADS ?= 14
 # The database that the final stage reads: see FINAL DATABASE below.
-POST_ROUTE_REPAIR ?= slew
+POST_ROUTE_REPAIR ?= slew-vt-touchup
 PYTHON ?= python3
 SDC ?= constraints/bvh.sdc
 
@@ -188,16 +188,17 @@ endef
 REPAIR_REROUTE ?= changed
 # The clock step is off by default (run 012): REPAIR_CLOCK=1 turns it on.
 REPAIR_CLOCK ?= 0
-# With POST_ROUTE_REPAIR=slew the stage reads the same database and runs the
-# slew step (repair_design on an estimate calibrated to the routed nets'
-# detours), setup repair without new nets, and the hold step; the route
+# With POST_ROUTE_REPAIR=slew, slew-vt or slew-vt-touchup (the default) the
+# stage reads the same database and runs the slew step (repair_design on an
+# estimate calibrated to the routed nets' detours), setup repair without new nets, and the hold step; the route
 # stage's violation against the keep-out's obstruction is routed again with
 # a clearance obstruction of OBSTRUCTION_CLEARANCE um beside it. The nets
 # that repair changed are routed globally by a full global route, which
 # takes only the nets without wires (REPAIR_GLOBAL_ROUTE=full). In run 016
 # this left 57 pins over the slew limit and no router violation, but its
 # BUFx2 long-wire buffers, sized with no wire on their nets, took setup at
-# SS to -164.0 ps; the setup round below sizes them on their routed wires.
+# SS to -164.0 ps; the setup round below, or the touch-up on the second
+# threshold-only repair, sizes them on their routed wires.
 # The hold repair takes the clearance obstruction with
 # REPAIR_CLEARANCE=0.25 on make's command line.
 OBSTRUCTION_CLEARANCE ?= 0.25
@@ -247,7 +248,9 @@ $(REPAIR_DIR)/repair.odb: $(REPAIR_DIR)/inputs.sha256
 	@tail -3 $(REPAIR_DIR)/route_drc.rpt
 
 # SETUP ROUND ON THE REPAIRED ROUTES
-# With POST_ROUTE_REPAIR=slew the slew step's buffers are sized on nets that
+# Run only with POST_ROUTE_REPAIR=slew (runs 017 to 019, last at commit
+# aafb5c0); the default chain mends the same misses by the touch-up on the
+# second threshold-only repair (run 022). The slew step's buffers are sized on nets that
 # carry no wire until routed (EST-0027); in run 016 688 of them were BUFx2
 # and setup at SS fell to -164.0 ps once routed. This stage extracts the
 # repair stage's routed database (flow/extract.tcl, in a session of its own)
@@ -455,10 +458,11 @@ $(REPAIR_VT_LAST_DIR)/repair_vt.odb: $(REPAIR_VT_LAST_DIR)/inputs.sha256 $(LIB_D
 # The GDS takes each standard cell's layout from the kit. The SRAMs have no
 # layout and stay empty cells, which sign-off reads as black boxes. KLayout
 # finds the LEFs from the DEF's real folder, so both paths are resolved.
-# The final stage reads by default (POST_ROUTE_REPAIR=slew, set at the top)
-# the touch-up's database, made on the setup round's (run 019);
-# POST_ROUTE_REPAIR=slew-vt-touchup reads the last touch-up's database, made
-# on the touch-up's, made on the second threshold-only repair's (run 022);
+# The final stage reads by default (POST_ROUTE_REPAIR=slew-vt-touchup, set at
+# the top) the last touch-up's database, made on the touch-up's, made on the
+# second threshold-only repair's (run 022), so the setup round does not run;
+# POST_ROUTE_REPAIR=slew reads the touch-up's database made on the setup
+# round's (run 019, commit aafb5c0);
 # POST_ROUTE_REPAIR=slew-vt reads the second threshold-only repair's (run 021);
 # POST_ROUTE_REPAIR=setup reads the setup round's own (runs 017 and 018). With POST_ROUTE_REPAIR=hold it reads
 # the repair stage's database made by its hold step alone on the

@@ -115,13 +115,14 @@ OpenROAD-flow-scripts' ASAP7 platform at `$FLOW_HOME/platforms/asap7`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model self-test, four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement (without timing-driven placement), the floorplan check and `signoff run --early` on the placed database |
-| `make signoff` | the whole flow from synthesis through the threshold-only repair, the post-route repair, the setup round and the touch-up to GDS, then `signoff run signoff/bvh.toml` in both modes (`func`, `shift`) at SS, TT and FF, beside it the project's own checks (scan shift through every chain, the four-state reset simulation, the floorplan check, the Vt mix and the clock arrival at the port registers on the final layout) and the leakage ECO, then `signoff run signoff/bvh_eco.toml` beside the hand-off views and their check |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `repair-vt`, `repair`, `repair-setup`, `touchup`, `repair-vt-last`, `final` | the flow stage by stage, each with its database under `build/`; a stage reruns only when the content of one of its inputs changes |
+| `make signoff` | the whole flow from synthesis through the threshold-only repair, the post-route repair, a second threshold-only repair, the touch-up and the last touch-up to GDS, then `signoff run signoff/bvh.toml` in both modes (`func`, `shift`) at SS, TT and FF, beside it the project's own checks (scan shift through every chain, the four-state reset simulation, the floorplan check, the Vt mix and the clock arrival at the port registers on the final layout) and the leakage ECO, then `signoff run signoff/bvh_eco.toml` beside the hand-off views and their check |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `repair-vt`, `repair`, `repair-vt-last`, `touchup`, `touchup-last`, `final` | the flow stage by stage, each with its database under `build/`; a stage reruns only when the content of one of its inputs changes |
 | `make repair-vt` | the threshold-only post-route repair: setup, slew and hold by threshold swaps on the routed database, no cell moved and no wire routed again (`POST_ROUTE_REPAIR=vt` has the final stage read its database, `POST_ROUTE_REPAIR=0` the route stage's) |
-| `make repair` | the post-route repair stage: with `POST_ROUTE_REPAIR=slew` (the default) slew repair on an estimate calibrated to the routed nets' detours, setup repair without new nets and hold buffers on the threshold-only repair's database, with a full global route that takes the changed nets only, and the route stage's violation at the keep-out routed again beside a clearance obstruction; with `POST_ROUTE_REPAIR=hold` hold buffers alone on that database (run 015); with `POST_ROUTE_REPAIR=1` slew, capacitance, setup and hold on the route stage's database; then a route of the nets that repair changed on the repair's guides (`REPAIR_REROUTE=all` routes every net again), a second route of the nets of any new violation, and fill |
-| `make repair-vt-last` | a second threshold-only repair, on the repair stage's routed database after its extraction in a session of its own; with `POST_ROUTE_REPAIR=slew-vt` the final stage reads its database in place of the touch-up's, so the setup round and the touch-up do not run (run 021: setup at SS from -194.2 ps after the repair stage's routes to -60.3 ps) |
-| `make repair-setup` | the setup round on the repair stage's routed database, whose database the touch-up reads (`POST_ROUTE_REPAIR=slew`): extraction in a session of its own, then SLVT at their size for the clock buffers of the late port registers, larger drivers for the nets over the slew limit, setup by sizing and hold buffers, and a route of the nets that changed (run 017) |
-| `make touchup` | the touch-up on the setup round's routed database, whose database the final stage reads by default: extraction, a TT session that lists the clock nets with a register clock pin at or over 59 ps of slew at TT, then larger drivers for those nets, a buffer halfway along each net still over the slew limit whose driver is already the largest, setup and hold repair as in the setup round, the cells of router violations within 1 um of the keep-out moved out of that band, and a route of the nets that changed, globally on M6 and M7 (run 019; `POST_ROUTE_REPAIR=setup` has the final stage read the setup round's database) |
+| `make repair` | the post-route repair stage: with `POST_ROUTE_REPAIR=slew-vt-touchup` (the default), `slew-vt` or `slew`, slew repair on an estimate calibrated to the routed nets' detours, setup repair without new nets and hold buffers on the threshold-only repair's database, with a full global route that takes the changed nets only, and the route stage's violation at the keep-out routed again beside a clearance obstruction; with `POST_ROUTE_REPAIR=hold` hold buffers alone on that database (run 015); with `POST_ROUTE_REPAIR=1` slew, capacitance, setup and hold on the route stage's database; then a route of the nets that repair changed on the repair's guides (`REPAIR_REROUTE=all` routes every net again), a second route of the nets of any new violation, and fill |
+| `make repair-vt-last` | a second threshold-only repair, on the repair stage's routed database after its extraction in a session of its own (run 021: setup at SS from -194.2 ps after the repair stage's routes to -60.3 ps); the touch-up reads its database (`POST_ROUTE_REPAIR=slew-vt-touchup`, the default), and with `POST_ROUTE_REPAIR=slew-vt` the final stage reads it directly (run 021) |
+| `make touchup` | the touch-up on the second threshold-only repair's routed database: extraction, a TT session that lists the clock nets with a register clock pin at or over 59 ps of slew at TT, then larger drivers for those nets or, where the driver is already the largest, a copy of it for the pins over the target, larger drivers and a buffer halfway for the nets over the slew limit, setup by sizing and hold buffers, the cells of the repair stage's router violations within 1 um of the keep-out moved out of that band, and a route of the nets that changed, globally on M6 and M7, with clearance obstructions at those violations (run 022); with `POST_ROUTE_REPAIR=slew` it reads the setup round's database instead (run 019) |
+| `make touchup-last` | the touch-up again on the touch-up's routes, for what its route left, with clearance strips 0.1 um wide along the keep-out's edge on the layers of its router violations and those next to them (M4 to M7) through both route sessions; the final stage reads its database by default (run 022) |
+| `make repair-setup` | the setup round on the repair stage's routed database (runs 017 to 019): not part of the default chain since run 022; it runs as it did at commit aafb5c0 with `POST_ROUTE_REPAIR=slew`, whose touch-up and final stage then read it |
 | `make ir` | the flow's own static IR drop estimate on the final layout, at SS with default activity |
 | `make units` | a second synthesis that keeps the hierarchy, and the size of each unit |
 | `make buffer-report` | the buffers of the final layout by purpose (clock tree, scan enable, ports, slew and fanout, setup, hold) |

@@ -358,7 +358,8 @@ by default.
 
 A threshold swap of the tree's buffers changes no wire, since the three
 flavours of a cell share one layout. The setup round on the repaired routes
-(``make repair-setup``, ``REPAIR_CLOCK=vt``) therefore traces the port
+(``make repair-setup``, ``REPAIR_CLOCK=vt``; with ``POST_ROUTE_REPAIR=slew``
+only, since the default chain of run 022 does not run it) therefore traces the port
 registers more than 45 ps from the mean at SS or FF up the register tree and
 makes every buffer on their paths SLVT at its size, when it feeds at most
 1,000 registers. In run 017 that was 17 buffers (11 leaves of the AXI
@@ -445,8 +446,9 @@ Clock-pin slew at TT after routing
 The tree stage's limit is set at SS on the placement estimate, and the
 routed wire of a leaf that also drives an SRAM clock pin can take a pin
 past sign-off's 60 ps at TT, as in run 018. The touch-up stage
-(``flow/touchup.tcl``, ``make touchup``) therefore reads the clock-pin slew
-at TT on the setup round's extraction, in a session of its own with the TT
+(``flow/touchup.tcl``, ``make touchup`` and ``make touchup-last``)
+therefore reads the clock-pin slew at TT on the extraction of the routed
+database it mends, in a session of its own with the TT
 libraries (``flow/clock_slew_tt.tcl``; on run 018's final extraction it read
 60.55 ps on ``axi_awaddr_reg[33]``, as sign-off did), and lists each clock
 net with a register or clock-gate pin at or over 59 ps. The driver of each
@@ -471,3 +473,17 @@ of the mean at SS and 47.8 ps at FF, and a TT session on the final
 extraction read the worst register or clock-gate clock pin at 57.84 ps
 (``u_output_fifo.u_head_gate.u_icg_copy_34``, a leaf the stage did not
 touch), the pins of ``clkbuf_leaf_429_clk_regs``'s registers under 50 ps.
+
+A driver that is already the largest buffer cannot grow. The stage then
+splits the net: its pins at or over 95% of the SS target move to a copy of
+the driver, placed at their centre and fed by the same input net, and both
+nets and the branch net above them are routed again. In run 022
+``clknet_leaf_364_clk_regs``, a BUFx24 leaf with the clock pins of both
+node-buffer macros of one pair (25 fF each) and 16 registers, read
+65.37 ps at TT (75.5 ps at SS) on ``nb_wr_index[7]``, at the end of the
+wire towards the west macro; 5 pins at or over 63.13 ps at SS moved to
+``clkbuf_leaf_364_clk_regs_split`` (BUFx24), and the last touch-up's TT
+session on the touch-up's routes read 49.84 ps at worst over all 27,846
+register and clock-gate pins. The final stage read the port registers of
+``clk`` within 36.7 ps of the mean at SS and 23.2 ps at FF
+(runs/022-touchup-chain.rst).

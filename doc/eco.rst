@@ -147,8 +147,46 @@ It writes no database.
 Results
 -------
 
-The ECO ran in run 019 on the final database, the touch-up's on the
-setup round's, which sign-off passes in full (setup +7.8 ps at SS with
+The ECO ran in run 022 on the final database, the last touch-up's, which
+the level's sign-off passes in full (setup +5.9 ps at SS with TNS 0, hold
++4.1 ps at FF), from ``make signoff`` with 3 threads beside the level's
+sign-off: 13 minutes, GDS included. Its figures are those of
+``build/eco/summary.txt``; the ECO's sign-off on ``signoff/bvh_eco.toml``
+passes (``SIGNOFF PASS bvh_eco``, runs/022-touchup-chain.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 022)
+     - Before
+     - After the swap
+   * - Leakage at FF, standard cells
+     - 50.15 uW
+     - 25.79 uW (-49%)
+   * - Leakage at SS, standard cells
+     - 852.38 uW
+     - 447.16 uW (-48%)
+   * - Leakage of the seven SRAMs (typical view)
+     - 902.3 uW
+     - 902.3 uW
+   * - RVT / LVT / SLVT
+     - 31.4% / 67.4% / 1.2%
+     - 87.0% / 12.3% / 0.7%
+   * - Setup WNS and TNS at SS
+     - +5.9 ps, 0
+     - +5.3 ps, 0
+   * - Hold WNS at SS, TT, FF
+     - +8.3, +6.2, +4.1 ps
+     - +24.2, +14.5, +4.3 ps
+   * - Pins over the slew or capacitance limit (any corner)
+     - 0
+     - 0
+
+55,752 LVT cells went to RVT, 319 SLVT cells to RVT and 124 to LVT, and
+8,801 candidates kept their flavour after a take-back.
+
+The ECO ran in run 019, on the RTL before the reset mend, on that run's
+final database, the touch-up's on the setup round's, which sign-off passes in full (setup +7.8 ps at SS with
 TNS 0, hold +3.8 ps at FF), from ``make signoff`` with 3 threads beside the
 level's sign-off: 24 minutes, GDS included. Its figures are those of
 ``build/eco/summary.txt``.

@@ -1,8 +1,9 @@
 # TOUCH-UP ON THE ROUTED DATABASE
-# The last misses of the setup round's routed database, mended by ECO: the
-# session reads the extracted database and changes only the cells named
-# below; the nets of every cell it changes, adds or moves lose their wires,
-# and the route follows in a session of its own (flow/repair_route.tcl).
+# The last misses of a routed database (the second threshold-only repair's,
+# the touch-up's own for the last touch-up, or the setup round's), mended by
+# ECO: the session reads the extracted database and changes only the cells
+# and nets named below; the nets of every cell it changes, adds or moves lose
+# their wires, and the route follows in a session of its own (flow/repair_route.tcl).
 # Run 018 left three kinds of miss in sign-off (runs/018):
 #   clock-pin slew at TT, 60.554 ps on one register behind a leaf buffer;
 #   two data pins over the slew limit at the end of nets routed around a
@@ -264,8 +265,8 @@ repair_timing -hold -hold_margin 4 -max_buffer_percent 2 -max_utilization 70
 # CLEARANCE AT THE KEEP-OUT
 # The router left M4 wire ends 0.061 um from the keep-out's obstruction at
 # the input pins of cells that stand 0.15 um from its edge, where the wire
-# comes round the keep-out to the pin. Each cell of a net in the setup
-# round's violation report (VIOLATIONS) that stands within KEEPOUT_CLEARANCE
+# comes round the keep-out to the pin. Each cell of a net in the input's
+# router violation report (VIOLATIONS) that stands within KEEPOUT_CLEARANCE
 # (um) of an obstruction moves out of that band: a placement blockage over
 # the obstruction grown by the clearance holds it off while the legalizer
 # places it, and is removed afterwards.

@@ -6,10 +6,8 @@ file named in the first column.
 ``runs/signoff.csv`` holds the main figures of the last full sign-off run. It
 is written by the sign-off command's ``--record`` (run 010), and the
 sign-off's ``record`` check compares later runs with it.
-Its ``bvh`` rows hold run 019's figures, from the level's sign-off with
-``--record``; its ``bvh_eco`` rows are still run 014's, since run 019's
-ECO sign-off was cut off before its record; run 015's sign-off, run without ``--record``, had
-passed that check against run 014's (all 20 figures within 2%).
+Its ``bvh`` and ``bvh_eco`` rows hold run 022's figures, from the level's
+and the ECO's sign-off with ``--record``.
 WNS and TNS are setup figures at SS with the sign-off SDC (5% derates, 35 ps
 uncertainty); hold is the worst hold slack at FF before the clock tree unless
 the stage says otherwise.
@@ -244,3 +242,16 @@ the stage says otherwise.
      - 0
      - 4 router violations at the keep-out
      - 17,164 cells, 15,840 macros
+   * - 022-touchup-chain
+     - adf5bc8 to 8aeea85, 4575983
+     - on run 021's routes: the touch-up on the second threshold-only
+       repair (a clock net split, 32 slow nets mended, 4 keep-out
+       violations moved), then the last touch-up with clearance strips at
+       the keep-out; final database; level and ECO sign-off with
+       ``--record``: SIGNOFF PASS
+     - +0.0059 (sign-off)
+     - 0
+     - +0.0041 at FF (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 17,183 cells, 15,840 macros

@@ -192,3 +192,23 @@ The figures of ``runs/signoff.csv`` change from run 019's where the bench's
 full-node figure was redefined (9.595 cycles, timed from each treelet's
 second node, commit 57106e7) and with this layout (setup +5.884 ps, hold
 +4.099 ps, wire 984,440 um).
+
+Release runs and what was not run
+---------------------------------
+
+``signoff run --release`` on both configurations, on the same databases
+after the record was committed (commit 744c454), from 09:52 beside each
+other at 8 and 6 jobs: **SIGNOFF PASS bvh** (28 checks, the record within
+its 2% among them) at 10:35 and **SIGNOFF PASS bvh_eco** (29 checks) at
+10:36. CI on 744c454 (clean clone, empty home, ``SIGNOFF_JOBS=4``, beside
+them) passed in 23.3 minutes.
+
+- The layout was built across runs 021 and 022 in one build folder of a
+  clean clone. One ``make signoff`` from a clean checkout of the current
+  commit has not run end to end.
+- Commit 7d41fda changed only comments of ``flow/touchup.tcl`` after this
+  run. Its stages take their inputs by content, so ``make`` on this build
+  folder would run the touch-up and the last touch-up again.
+- The lock comparison was not applicable in the clone (no locked copy
+  beside it); ``signoff run --only lock`` passes in the working tree.
+

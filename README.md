@@ -32,9 +32,13 @@ the touch-up and the last touch-up, which route only the nets they change
 (runs/021-reset-mend.rst, runs/022-touchup-chain.rst).
 **Sign-off of the level passes on run 022's layout** (`SIGNOFF PASS bvh`,
 27 checks, with `--record`), and so does the leakage ECO's sign-off on the
-ECO's database (see below). `make` builds this chain by default
-(`POST_ROUTE_REPAIR=slew-vt-touchup`). Release 1.0 is not made:
-`signoff run --release` has not run on this layout.
+ECO's database, and both pass again with `--release` (see below). `make`
+builds this chain by default (`POST_ROUTE_REPAIR=slew-vt-touchup`).
+The layout was built in one build folder of a clean clone over two runs:
+run 021 made every stage through the second threshold-only repair at
+commit 8d3168c, whose inputs to those stages are unchanged since, and run
+022 the rest. One `make signoff` from a clean checkout of the current
+commit, about 6 hours on this machine, has not run end to end.
 
 Figures marked 022 come from sign-off of run 022's final database (the
 build of commits up to 8aeea85, with the make defaults of 4575983).
@@ -83,7 +87,9 @@ build of commits up to 8aeea85, with the make defaults of 4575983).
   commit 4575983), antenna (the kit has no rules), rebuilt views, levels and
   faults (none listed).
 - `signoff/pending` is empty.
-- Not run: `signoff run --release` on either configuration.
+- `signoff run --release` on the same databases: `SIGNOFF PASS bvh` (28
+  checks, the record among them) and `SIGNOFF PASS bvh_eco` (29 checks),
+  about 43 minutes beside each other at 8 and 6 jobs, on commit 744c454.
 - Open: the run time. `make signoff` from an empty build folder runs the
   route, the threshold-only repair, the repair stage (which routes the
   design again: 1 h 54 min in run 021), the second threshold-only repair,
@@ -170,8 +176,9 @@ CI took 15.1 minutes on commit e302c31 on a clean clone with an empty home
 on aafb5c0 (beside run 019's sign-offs), 29.0 minutes on 69cbd39
 (beside run 020's synthesis and placement on the slower machine), 19.0
 minutes on e708aae (beside run 021's placement), 19.5 minutes on
-8eb976b (beside run 021's threshold-only repair and repair session) and
-14.1 minutes on 4575983 (beside run 022's sign-offs).
+8eb976b (beside run 021's threshold-only repair and repair session),
+14.1 minutes on 4575983 (beside run 022's sign-offs) and 23.3 minutes on
+744c454 (beside run 022's release runs).
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
